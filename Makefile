@@ -40,6 +40,18 @@ route:
 finish:
 	$(ORFS) do-finish do-gds
 
+# ECO on the routed database (flow/eco.tcl): a copy of the source variant's
+# results becomes the ECO variant, whose 5_route.odb the script replaces.
+# Then 'make finish FLOW_VARIANT=$(ECO_VARIANT)'.
+ECO_FROM    ?= base
+ECO_VARIANT ?= eco
+.PHONY: eco
+eco:
+	rm -rf $(FLOW_WORK)/results/asap7/coe_array/$(ECO_VARIANT)
+	cp -a $(FLOW_WORK)/results/asap7/coe_array/$(ECO_FROM) $(FLOW_WORK)/results/asap7/coe_array/$(ECO_VARIANT)
+	rm -f $(FLOW_WORK)/results/asap7/coe_array/$(ECO_VARIANT)/6_*
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # Pictures of the saved floorplan and placement, drawn without a display.
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coe_array/$(or $(FLOW_VARIANT),base)
 FLOW_PICTURES = $(FLOW_WORK)/pictures

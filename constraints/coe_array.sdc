@@ -34,7 +34,11 @@ if {$sdc_mode in {func mbist}} {
 }
 
 # PORT ENVIRONMENT
+# The data ports are driven like a register output of the neighbour. The
+# clock comes from a buffer of the parent's clock tree, as strong as the
+# port rules allow (drive 8).
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 [concat [all_inputs] [all_outputs]]
 
 # DERATES

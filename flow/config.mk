@@ -6,8 +6,9 @@ HOOK_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(HOOK_DIR)/..)
 MACRO_DIR    = $(PLATFORM_DIR)
 
-# Runs must repeat exactly, so the thread count is fixed.
-export NUM_CORES = 4
+# Runs must repeat exactly, so the thread count is fixed. Eight threads
+# leave room for a second run or a sign-off beside this one on 15 cores.
+export NUM_CORES = 8
 
 # SOURCES
 export FLOW_RTL      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
@@ -87,7 +88,17 @@ export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
 # timing is repaired there instead of inside the stock CTS step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+# The routed six-lane run (lanes6) met hold in the flow at a 15 ps margin
+# and missed it at sign-off by 4.65 ps on one scan path; 20 ps covers that
+# path's error of about 20 ps.
+export HOLD_SLACK_MARGIN      = 20
+# Repair aims 20% under the Liberty slew limit (256 of 320 ps): lanes6 met the
+# limit at global route and had 65 pins over it after detailed routing,
+# worst 396 ps at SS.
+export SLEW_MARGIN            = 20
+# Hold margin of the ECO on the routed database (flow/eco.tcl), whose
+# parasitics are extracted from the wires.
+export COE_ECO_HOLD_MARGIN    = 8
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/layer_rc.tcl

@@ -46,24 +46,9 @@ proc centre {iterm} {
 set port_net [[$block findBTerm clk] getNet]
 set ::sram_clock_pins {}
 set ::clock_held {}
-foreach iterm [$port_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
-  }
-}
-utl::info FLW 941 "[llength $::sram_clock_pins] SRAM clock pins held off the clock net."
-
-if {$::env(COE_CLOCK_TREE) eq "stock"} {
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-    -apply_ndr none]
-  return
-}
-
 # SINKS
-# Everything that clk reaches through the buffers that placement put on it,
-# flops and clock gates. The buffers go.
+# Everything that clk reaches through the buffers that placement put on it:
+# flops, clock gates and SRAM clock pins. The buffers go.
 set flops {}
 set gates {}
 set queue [list $port_net]
@@ -77,7 +62,10 @@ while {[llength $queue] > 0} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[$master isBlock]} {
+      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+    } elseif {[string match ICG* [$master getName]]} {
       lappend gates $iterm
     } elseif {[$master isSequential]} {
       lappend flops $iterm
@@ -97,7 +85,19 @@ foreach inst $stale {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
+utl::info FLW 941 "[llength $::sram_clock_pins] SRAM clock pins held off the clock net."
 utl::info FLW 944 "Clock sinks: [llength $flops] flops, [llength $gates] clock gates; [llength $stale] placement buffers removed."
+
+if {$::env(COE_CLOCK_TREE) eq "stock"} {
+  # The stock builder starts from the pin with every sink on the port net.
+  foreach iterm [concat $flops $gates] {
+    $iterm connect $port_net
+  }
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+    -apply_ndr none]
+  return
+}
 
 # TRUNK
 # From the pin north through the hub to the spine, then east along the spine
@@ -188,6 +188,6 @@ foreach tap $taps {
 foreach iterm $gates {
   lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels \
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -apply_ndr none \
   -clk_nets [join $tree_nets " "]]

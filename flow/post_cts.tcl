@@ -45,9 +45,12 @@ while {[llength $queue] > 0} {
 }
 
 # SRAM CLOCK PINS
-# Each macro gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so it is clocked level with the flops
-# around it.
+# Each macro gets a buffer of its own beside its clock pin, of the leaf
+# buffers' size, fed from the net two levels above the nearest leaf buffer
+# (the one that feeds the branch buffer above it). Fed one level above the
+# leaf, the stage took 90 ps into the macro's clock pin (25.7 fF with its
+# wire) and clocked the SRAMs up to 400 ps, 25 ps after the latest flop; a
+# BUFx24 there was later still (406 ps).
 set sram_buffers {}
 foreach entry $sram_clock_pins {
   lassign $entry inst_name pin_name
@@ -72,6 +75,11 @@ foreach entry $sram_clock_pins {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+  # One level further up, where the branch buffer is a plain buffer.
+  set branch_buffer [[$parent getFirstOutput] getInst]
+  if {[regexp {^BUF} [[$branch_buffer getMaster] getName]]} {
+    set parent [[$branch_buffer findITerm A] getNet]
+  }
 
   # Beside the pin, in the collar.
   set macro_box [$inst getBBox]
@@ -91,36 +99,16 @@ foreach entry $sram_clock_pins {
     $inst_name $pin_name $buffer_name [$leaf_buffer getName]]
 }
 
-# CLOCK GATE DELAY
-# The tree builder leaves the gated trees about 20 ps ahead of the free ones
-# (352 to 400 ps against 372 to 433 ps at SS), so every clock gate takes one
-# buffer on its clock input.
-set gate_count 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_input [$inst findITerm CLK]
-  set feed [$clock_input getNet]
-  set buffer_name "clkbuf_gate_$gate_count"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $buffer_name]]
-  $net setSigType CLOCK
-  $clock_input disconnect
-  $clock_input connect $net
-  [$buffer findITerm Y] connect $net
-  incr gate_count
-}
-utl::info FLW 945 "$gate_count clock gates delayed by one buffer."
-
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again before timing repair. SDC_FILE is no longer set at this stage.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_slew.tcl]
+coe_clock_unpad 10
+coe_clock_upsize 45
+
 report_worst_slack -max
 report_worst_slack -min
 

@@ -119,7 +119,7 @@ module coe_counter_unit #(
   // so the bank queues carry no value field.
   reg         side_hold_valid;
   reg         side_busy;
-  reg  [1:0]  side_hold_kind;
+  reg         side_hold_op;
   reg  [9:0]  side_hold_index;
   reg  [31:0] side_hold_value;
 
@@ -145,7 +145,7 @@ module coe_counter_unit #(
 
   always @(posedge clk) begin
     if (side_take_in) begin
-      side_hold_kind <= {1'b1, side_op};
+      side_hold_op <= side_op;
       side_hold_index <= side_index;
       side_hold_value <= side_value;
     end
@@ -273,7 +273,7 @@ module coe_counter_unit #(
 
       // SIDE QUEUE
       assign push = side_push | probe_push;
-      assign push_entry = side_wants ? {side_hold_kind, side_hold_index[9:2]} : {KIND_PROBE, lane_pick_index};
+      assign push_entry = side_wants ? {1'b1, side_hold_op, side_hold_index[9:2]} : {KIND_PROBE, lane_pick_index};
       assign pop = side_go;
       assign head_load = (pop & queue_count[1]) | (push & ((queue_count == 2'd0) | pop));
 

@@ -88,9 +88,12 @@ module coe_lane #(
   wire [7:0]  done_onehot = {8{push_now & fs_at_last}} & fs_onehot;
   wire [7:0]  resume_addr = fs_addr + 8'd1;
 
-  // Threshold field replaced by the lane, context and task address.
-  wire [31:0]  tag = {17'd0, LANE, fs_ctx, fs_addr};
+  // Threshold field replaced by the lane, context and task address. The lane
+  // number is a constant of the lane, so the issue queue does not hold it: it
+  // is added where the queue is read (LANE_FIELD).
+  wire [31:0]  tag = {17'd0, 4'd0, fs_ctx, fs_addr};
   wire [127:0] request = {hi_rdata[63:26], tag, lo_rdata[57:0]};
+  localparam [127:0] LANE_FIELD = {38'd0, 17'd0, LANE, 11'd0, 58'd0};
 
   // START
   wire       start_hit = start_valid & (start_lane == LANE);
@@ -386,7 +389,7 @@ module coe_lane #(
   end
 
   assign iq_valid = iq_head_valid;
-  assign iq_data = iq_head;
+  assign iq_data = iq_head | LANE_FIELD;
 
   // WRITE BUFFER
   wire wb_clk;

@@ -50,7 +50,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "clk"
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 4
 
 # The MBIST flags are registered and sampled by the tester like the transport
