@@ -350,12 +350,16 @@ trunk and H-tree put the taps at 270 to 310 ps, because a buffered stage
 with 60 um of wire cost 30 to 50 ps here rather than the 0.44 ps/um assumed
 above, and the tree builder moved the taps towards their sinks. Its best
 result was 330 to 483 ps with 154 ps of skew. The flow therefore uses the
-stock tree builder from the pin, with every SRAM clock pin on a leaf buffer
-of its own and one buffer ahead of each clock gate. On the routed six-lane
-layout that tree gave 331 to 404.5 ps with 73.5 ps of skew in every mode, so
-it meets the skew target and misses the insertion target by 55 ps (run
-``lanes6``, see the clock tree record in ``runs/``). The insertion delay is
-listed as open.
+stock tree builder from the pin. Every SRAM clock pin gets a buffer of its
+own, fed from the net two levels above the nearest leaf buffer; the builder's
+delay padding at the root of the free register tree is trimmed until the
+latest free flop is within 10 ps of the latest gated flop; and every clock
+buffer whose sinks see more than 45 ps at SS is upsized, to BUFx24 at most
+(``flow/post_cts.tcl``, ``flow/clock_slew.tcl``). The clock port is driven
+by a BUFx8, a buffer of the parent's clock tree. On the six-lane placement
+this tree reads 300.2 to 369.3 ps with 69.2 ps of skew in every mode, from
+372 to 433 ps for the tree of the first routed run (see the clock tree record
+in ``runs/``); the routed figure is in the sign-off record.
 
 Floorplan
 ---------
@@ -421,7 +425,8 @@ MBIST paths get setup and hold repair at the functional period of 1,250 ps.
 
 Every mode has 40 ps of setup and 10 ps of hold uncertainty, derates of 0.95
 and 1.05 (0.90 and 1.10 on both macros), a ``BUFx2_ASAP7_75t_R`` driver on
-every input and 4 fF on every port. Every port has a minimum delay of 0. Port
+every input but the clock, which has a ``BUFx8_ASAP7_75t_R``, and 4 fF on
+every port. Every port has a minimum delay of 0. Port
 delays count from the mean arrival of the built clock tree, so the flow reads
 the constraints again after the clock tree.
 

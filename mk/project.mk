@@ -107,9 +107,15 @@ checks-fault: x-check-fault scan-flush-fault counts-fault
 # checks of what it does not measure run on it. Every step runs even when an
 # earlier one fails, and the target fails if any did.
 .PHONY: signoff
+FINAL_VARIANT := eco
+FINAL_RESULTS := build/flow/results/asap7/coe_array/$(FINAL_VARIANT)
 signoff:
-	$(MAKE) place cts route finish
+	$(MAKE) place cts grt route finish eco
+	$(MAKE) finish FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/coe_array || status=1; \
-	$(MAKE) check-floorplan x-check scan-flush counts clock-report || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out build/signoff/coe_array || status=1; \
+	$(MAKE) check-floorplan x-check || status=1; \
+	$(MAKE) scan-flush CHECK_RESULTS=$(FINAL_RESULTS) SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) counts COUNT_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) clock-report CTS_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	exit $$status

@@ -117,9 +117,54 @@ northeast corner on its old leaf net, and again at a skew limit of 20 ps::
   func       356.5     518.5     162.1   8187  FAIL
   limits: insertion 500 ps, skew 100 ps
 
+Second tree (variant ``base``, f250c00)
+----------------------------------------
+
+The tree of the lanes6 run was read path by path (``report_checks
+-format full_clock_expanded`` to the latest sink, with placement
+parasitics). Its latest sink, ``lanes[4].u_lane.pop_q``, sat at 407 ps::
+
+  clk (in), BUFx2 driver                        38.2
+  two SLVT repeaters of -repair_clock_nets     108.6
+  three delay buffers (balancing)              185.1
+  root and four H-tree levels                  345.0
+  leaf                                         406.1
+
+The delay buffers pad the free register tree up to the clock-gate trees,
+and the gate buffers of ``post_cts.tcl`` then made the gated trees the
+latest. These changes went in together:
+
+- The clock port is driven by a BUFx8 (a clock buffer of the parent,
+  strongest that the port rules allow) instead of the data ports' BUFx2.
+- The gate buffers are gone.
+- ``coe_clock_unpad`` (``flow/clock_slew.tcl``) takes delay buffers out of
+  the free tree's root while the latest free flop is more than 10 ps behind
+  the latest gated one. It took one out (free 383.1 to 365.2 ps, gated
+  359.6 ps).
+- The SRAM buffers are fed two levels above the nearest leaf buffer. Fed one
+  level above, the stage into the macro's clock pin took 90 ps and the SRAMs
+  were the latest sinks (353 to 400 ps); a BUFx24 there gave 406 ps.
+- ``coe_clock_upsize`` upsizes every clock buffer whose sinks see more than
+  45 ps at SS (placement parasitics), to BUFx24 at most: 39 buffers. The
+  lanes6 flop pin that failed sign-off's 60 ps at TT (60.9 ps) read 53.9 ps
+  at SS this way, and upper tree nets read up to 127 ps.
+- ``-balance_levels`` went from the tree builder's arguments: the installed
+  builder calls it obsolete (CTS-0132) and ignores it.
+
+By sink group, at SS with placement parasitics, before timing repair::
+
+  group                 sinks   min ps   max ps
+  behind clock gates     4820    304.0    363.5
+  free flops             3347    324.9    369.3
+  SRAM clock pins          20    300.2    339.2
+
+``scripts/clock_report.tcl``: 300.2 to 369.3 ps, 69.2 ps of skew, the same
+in func, mbist and shift. Hold repair after the tree then inserted 8,371
+cells at the new 20 ps margin (worst slack after repair +18.96 ps setup,
++19.41 ps hold, the flow's corners).
+
 What is open
 ------------
 
-- Insertion delay is 433 ps against 350 ps on placement parasitics, and
-  404.5 ps with 73.5 ps of skew on the routed ``lanes6`` (without the gate
-  buffers), in every mode.
+- Insertion delay on the second tree is 369.3 ps against 350 ps on
+  placement parasitics; the routed figure is in :doc:`finish-signoff`.

@@ -81,9 +81,10 @@ model` only, the Debian package rumur. `build/` holds everything built.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through placement, the early sign-off on the placed database, our floorplan and scan check, and each of our checks against a bad input |
 | `make bench` | the testbench runs on the RTL through sign-off |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each restarting from the saved database of the stage before |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each restarting from the saved database of the stage before |
+| `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database (`flow/eco.tcl`): hold and slew judged on parasitics extracted from the wires, mended by swapping cells between the LVT, RVT and SLVT flavours of one footprint, so no wire moves; `flow/eco_report.tcl` times the result in a session of its own |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode |
-| `make signoff` | the whole layout from a clean checkout, the sign-off command and our own checks; hours, outside CI |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; hours, outside CI |
 | `make check-floorplan` | utilization, outline, macro rows and orientations, keep-outs, pin edges, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts and SLVT share |
 | `make model` | the Murphi models (outside CI) |
