@@ -105,6 +105,30 @@ proc coe_swap {inst master reason} {
   utl::info FLW 951 "[$inst getName]: $old -> $master ($reason)"
 }
 
+# CLOCK BUFFERS IN LVT
+# The plan keeps every clock buffer LVT. The tree builder's repair of the
+# long root net (-repair_clock_nets) picks its buffer from every flavour, and
+# chose a BUFx12f in SLVT on the six-lane tree.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)} $master] || [coe_flavour $master] eq "_L"} {
+    continue
+  }
+  set suffix [coe_flavour $master]
+  set lvt "[string range $master 0 end-[string length $suffix]]_L"
+  if {$suffix ne "" && [$db findMaster $lvt] ne "NULL"} {
+    coe_swap $inst $lvt "clock buffer to LVT"
+  }
+}
+
 # SLEW
 set slowed {}
 for {set round 0} {$round < 3} {incr round} {
