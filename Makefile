@@ -40,9 +40,10 @@ route:
 finish:
 	$(ORFS) do-finish do-gds
 
-# ECO on the routed database (flow/eco.tcl): a copy of the source variant's
-# results becomes the ECO variant, whose 5_route.odb the script replaces;
-# flow/eco_report.tcl then times the result in a session of its own. Then
+# ECO on the routed database: a copy of the source variant's results becomes
+# the ECO variant; flow/eco.tcl decides the swaps on extracted parasitics,
+# flow/eco_apply.tcl makes them on its 5_route.odb, and flow/eco_report.tcl
+# times the result in a session of its own. Then
 # 'make finish FLOW_VARIANT=$(ECO_VARIANT)'.
 ECO_FROM    ?= base
 ECO_VARIANT ?= eco
@@ -52,6 +53,7 @@ eco:
 	cp -a $(FLOW_WORK)/results/asap7/coe_array/$(ECO_FROM) $(FLOW_WORK)/results/asap7/coe_array/$(ECO_VARIANT)
 	rm -f $(FLOW_WORK)/results/asap7/coe_array/$(ECO_VARIANT)/6_*
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_5_eco_report
 
 # Pictures of the saved floorplan and placement, drawn without a display.

@@ -145,3 +145,93 @@ proc coe_clock_unpad {margin_ps} {
   }
   return $removed
 }
+
+# FAR SINKS
+# The tree builder can put a sink far from its leaf buffer: on the base run a
+# gated leaf of lanes[0]'s issue queue reached two flops 70 um away, whose
+# clock pins then read 117 ps at TT after routing against sign-off's 60 ps
+# (placement parasitics had shown under 45 ps at SS). Every sink farther than
+# max_um from its driver moves to a buffer of the driver's size placed among
+# such sinks (groups of max_um / 2 across), fed from the net that feeds the
+# driver, so it keeps the same number of stages. Needs estimate_parasitics
+# again afterwards.
+proc coe_clock_split {max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$max_um * $dbu}]
+  set radius [expr {$limit / 2}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  set added 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+      continue
+    }
+    set feed [[$driver_inst findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    # Greedy groups: each takes the far sinks within radius of its first one.
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= $radius} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        set sx [expr {$sx + [lindex $entry 1]}]
+        set sy [expr {$sy + [lindex $entry 2]}]
+      }
+      set cx [expr {round($sx / double([llength $group]))}]
+      set cy [expr {round($sy / double([llength $group]))}]
+      set name "clkbuf_far_$added"
+      set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      set output [odb::dbNet_create $block "clknet_far_$added"]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      utl::info FLW 961 [format "%s: %d sinks over %.0f um from %s moved to %s at (%.1f, %.1f)." \
+        [$net getName] [llength $group] $max_um [$driver_inst getName] $name \
+        [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+      incr added
+    }
+  }
+  utl::info FLW 962 "$added buffers for far clock sinks."
+  return $added
+}

@@ -83,6 +83,9 @@ export POST_DETAIL_PLACE_TCL       = $(HOOK_DIR)/post_place.tcl
 # an H-tree of eight taps, with the tree builder below them. The H-tree gave
 # 218 ps of skew at SS against 76 ps from the stock builder, so stock is used.
 export COE_CLOCK_TREE         = stock
+# Clock sinks farther than this from their leaf buffer (um) get a buffer of
+# their own after the tree (flow/clock_slew.tcl); 0 leaves them.
+export COE_CLOCK_SPLIT       ?= 0
 export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there instead of inside the stock CTS step.
