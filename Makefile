@@ -60,6 +60,14 @@ eco:
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coe_array/$(or $(FLOW_VARIANT),base)
 FLOW_PICTURES = $(FLOW_WORK)/pictures
 
+# The routed pictures in runs/ are the flow's own report images (final
+# report stage), reduced to 640 pixels.
+ROUTED_REPORTS = $(FLOW_WORK)/reports/asap7/coe_array/$(or $(FLOW_VARIANT),base)
+.PHONY: routed-pictures
+routed-pictures:
+	convert $(ROUTED_REPORTS)/final_routing.webp.png -resize 640x -colors 64 -strip runs/route-$(or $(FLOW_VARIANT),base).png
+	convert $(ROUTED_REPORTS)/final_congestion.webp.png -resize 640x -colors 64 -strip runs/congestion-$(or $(FLOW_VARIANT),base).png
+
 .PHONY: pictures
 pictures:
 	mkdir -p $(FLOW_PICTURES)

@@ -109,7 +109,10 @@ run is made.
      - Cell counts at first synthesis and first placement, and the trial
        placement at the chosen lane count
      - First synthesis and placement, eight lanes: 66,214 and 64,628
-       cells. ``NUM_LANES`` = 6. Trial placement, six lanes: 50,838 cells
+       cells. ``NUM_LANES`` = 6. Trial placement, six lanes: 50,838 cells.
+       Run eco (routed, six lanes): 60,726 cells, 8,823 of them hold cells;
+       6,977 stand ahead of scan inputs (the estimate was 2,400), and 546
+       macro inputs have one ``HB1xp67`` ahead, none a chain
    * - R10
      - 570 to 700 nets through a 10 um spine against about 420 usable
        horizontal tracks.
@@ -118,7 +121,10 @@ run is made.
        bands on M6.
      - Global-route congestion map of the first routed run, no overflow
      - Run lanes6: two overflowing cells in the first pass, at the lane 0
-       collar, none after; no hot spot in the spine (M6 29% used)
+       collar, none after; no hot spot in the spine (M6 29% used). Run base:
+       33 gcells one track over in the first pass, 31 of them along the west
+       edge of lane 0's and lane 3's low task SRAMs, none in the spine; no
+       overflow after (M6 30% used)
    * - R11
      - Taps along a spine trunk arrive about 94 ps apart at SS (0.44 ps/um
        over 213 um), and a hand-built trunk leaves gated branches
@@ -129,8 +135,10 @@ run is made.
        listed for the tree builder. SRAM clocks not advanced.
      - Clock skew script over all flops and macro clock pins in each mode
      - Run lanes6, routed: skew 73.5 ps in every mode, insertion 404.5 ps
-       against 350 ps (open). The H-tree was built and missed (154 ps of
-       skew), so the stock tree builder is in use
+       against 350 ps. The H-tree was built and missed (154 ps of skew), so
+       the stock tree builder is in use. Run eco, routed: 275.1 to 347.8 ps,
+       skew 72.8 ps in every mode, both met; sign-off's clock-pin slew fails
+       (117.1 ps at TT on 16 pins, sinks 70 um from their leaf buffer, open)
    * - R12
      - With a two-entry issue queue and registered credits, one lane alone
        fetches two tasks in three cycles, not one a cycle as first claimed.
