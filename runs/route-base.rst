@@ -141,3 +141,51 @@ Our other checks on the final database: ``make scan-flush`` on the netlist of
 ``eco/6_final.odb`` passed all 16 chains (510 to 511 flops, 623 shift
 cycles), ``make x-check`` passed (RTL and netlist, MBIST on the netlist
 ending at cycle 2570 with no fail), and ``make check-floorplan`` passed.
+
+Sign-off
+--------
+
+``signoff run signoff/coe_array.toml -D variant=eco --out build/signoff/full
+-j 8 --record`` took 22 minutes beside other runs and ended::
+
+  SIGNOFF OPEN coe_array (not signed off): 26 passed; open: clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote 16 figures to ``runs/signoff.csv``. Its figures: setup slack
++18.7 ps (func and mbist, SS, ``cfg_valid`` to ``u_cfg_loader.in_data0[34]``),
+hold slack +10.7 ps (FF, ``lanes[2].u_lane.wb_head[0]`` to its SRAM's
+``wd_in[0]``), +27.8 ps at SS; shift setup +5,677 ps; clock latency 295.9 ps
+and skew 61.1 ps at SS by sign-off's own measure; port skew 27.6 ps; IR drop
+2.33% on VDD and 2.40% on VSS, worst at counter SRAM 1; 77.8 mW on the
+workload, 68.8 mW of it in the macros (estimate: the SRAMs' power is what
+their abstract views state); coverage 99.1% of lines and 96.5% of branches;
+mutants 27 of 30 and 18 of 20. Every function, logic and layout check
+passed: bench, gatesim on both netlists, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc and lvs.
+
+=============  ===============================================================
+Check          Open item (both in ``signoff/pending``)
+=============  ===============================================================
+clocks         clock-pin slew 117.11 ps at TT against 60 ps, 16 of 8,167
+               pins, worst ``lanes[0].u_lane.iq_tail[94]``, every mode
+electrical     slew over 0.32 ns on 21 pins at SS, 8 at TT and 8 at FF, worst
+               ``_83438_/A1`` 0.3271 ns at SS and 0.3298 ns at FF, every mode
+=============  ===============================================================
+
+An earlier run of the same command on the first ``eco`` database (the one
+saved after extraction) failed routing, drc and lvs as told above, and
+showed that the rows for grid, macros, lvs, ir, slack and record had nothing
+left under them; those rows left ``signoff/pending``.
+
+What is open
+------------
+
+- Clock-pin slew: run ``next`` (``COE_CLOCK_SPLIT=35``, 69 far-sink buffers,
+  leaf slew judged on M3) was started from the same placement and had not
+  finished routing when this record was written.
+- Slew after routing on 21 pins: needs buffers, so a routed ECO or a larger
+  slew margin at global route.
+- Hold cells on scan inputs (6,977): a chain order that keeps neighbours on
+  one clock leaf would need far fewer.
+- ``make signoff`` has not been run end to end from a clean checkout; its
+  stages were run one by one here.

@@ -23,7 +23,11 @@ f250c00 adds the lane number where the lane's issue queue is read
 as one bit, with the constant one added where the entry is built. The bench
 passed (14 of 14 items), and ``signoff run --only rtl,structure`` on the
 netlist after the clock tree (variant ``base``) proved every register and
-output, with the constant outputs listed under ``[[allow]]``.
+output, with the constant outputs listed under ``[[allow]]``. The full
+sign-off of the routed ECO variant then passed bench, gatesim on the
+synthesized and final netlists, equiv, rtl, structure, coverage (99.1% and
+96.5%) and mutants (see :doc:`route-base`), so no further RTL change was
+called for.
 
 Outline
 -------

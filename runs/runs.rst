@@ -18,6 +18,12 @@ grt-lanes6              a3ede14     global rt.   +12.8     0.0        +15.0     
 cts-six                 b9413cb     clock tree   +32.7     0.0        +11.0     not run   n/a    17,844
 grt-six                 b9413cb     global rt.   +17.2     0.0        +15.0     0         n/a    17,897
 route-lanes6            a3ede14     GDS          +36.2     0.0        -4.7      0         0      17,954
+ci-clean-clone-2        f250c00     placement    not read  not read   not read  not run   n/a    not read
+place-base              f250c00     placement    +27.9     0.0        not run   not run   n/a    17,184
+cts-base                f250c00     clock tree   +19.0     0.0        +19.4     not run   n/a    17,476
+grt-base                f250c00     global rt.   +15.4     0.0        +20.0     0         n/a    18,034
+route-base              f250c00     GDS          +28.8     0.0        +7.9      0         0      18,034
+eco                     4dc1478     GDS          +18.7     0.0        +10.7     0         0      18,034
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -35,5 +41,13 @@ repair. The ``lanes6`` runs keep the netlist of the trial placement, and
 route-lanes6 row is sign-off's timing on the extracted layout, func mode,
 and its DRC count is the router's.
 
+The ``base`` rows are the second full pass on the frozen RTL (f250c00) with
+the flow of that commit; ``eco`` is the ECO on ``base``'s routed database
+with the stage of 4dc1478, and its row is sign-off's timing (func, SS for
+setup, FF for hold). The route-base row is the flow's final report for setup
+and the ECO's own extraction for hold. ci-clean-clone-2 is ``.ci/run`` in a
+fresh clone at f250c00: every step passed in 33 minutes.
+
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
-:doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`.
+:doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
+:doc:`rtl-freeze`, :doc:`route-base`.

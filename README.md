@@ -10,41 +10,53 @@ engine lanes of eight contexts and 256 tasks each, four two-port counter
 banks, 16 SRAM macros with MBIST collars, full scan in 16 chains and coarse
 clock gating.
 
-![Routed design, six lanes (run lanes6)](runs/route-six-lanes.png)
+![Routed design, six lanes (run eco)](runs/route-base.png)
 
-The block is **not signed off**. The first full pass (run `lanes6`) went
-through clock tree, routing with no overflow and no router violations, fill
-and GDS, and the sign-off command judged it `SIGNOFF FAIL` with 19 checks
-passed and 10 failed. Every miss stands in [signoff/pending](signoff/pending)
-with its figure. The main ones are the counter SRAMs' supply connection (fixed
-in the grid script, not yet rebuilt), a 4.65 ps hold miss on one scan path,
-slew after routing and the clock insertion delay. The specification is in
+The block is **not signed off**. The second full pass (variant `base`, then
+the ECO variant `eco`) went from the frozen RTL through clock tree, routing
+with no overflow and no router violations, an ECO of threshold-voltage swaps
+on the routed database, fill and GDS. The sign-off command judged it
+`SIGNOFF OPEN`: every check passes but two, clock-pin slew (117.1 ps at TT
+against 60 ps on 16 pins, sinks placed 70 um from their leaf buffer) and slew
+after routing (21 pins up to 0.327 ns against 0.32 ns at SS), and both stand
+in [signoff/pending](signoff/pending) with their figures, beside the locked
+size limit that misstates the requirement. The specification is in
 [doc/](doc/index.rst), the run records in [runs/](runs/runs.rst).
+
+RTL freeze: commit f250c00 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). The
+outline that the 54% starting utilization gives is a die of 252.72 x 126.36 um
+(31,933.7 um2) around a core of 248.40 x 124.20 um: (6,895.7 um2 of
+synthesized standard cells + 9,550.5 um2 of macros) / 0.54 = 30,455.9 um2,
+height sqrt(30,455.9 x 0.5) = 123.40 um, rounded up to 460 rows of 0.27 um,
+width twice the height. From here an RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The routed figures are from run `lanes6`, whose netlist is the six-lane RTL
-before commit b9413cb (one reset added in the loader). Timing is sign-off's,
-with extracted parasitics and 5% OCV.
+The routed figures are from variant `eco` (RTL of f250c00), sign-off's unless
+the row names our own script. Timing is sign-off's, with extracted
+parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | 1,250 ps at SS | +36.2 ps | lanes6, routed |
-| Hold | not negative at SS and FF | +35.0 ps at SS, -4.65 ps at FF on one scan path | lanes6, routed |
-| Shift mode | 10 ns | +5,689 ps setup, hold as above | lanes6, routed |
-| Clock insertion | at most 350 ps | 331 to 404.5 ps, missed | lanes6, routed, `make clock-report` |
-| Clock skew | at most 80 ps | 73.5 ps in every mode | lanes6, routed |
+| Setup, func and mbist | 1,250 ps at SS | +18.7 ps at SS | eco, routed |
+| Hold | not negative at SS and FF | +27.8 ps at SS, +10.7 ps at FF, in every mode | eco, routed |
+| Shift mode | 10 ns | +5,677 ps setup at SS, hold as above | eco, routed |
+| Clock insertion | at most 350 ps | 275.1 to 347.8 ps at SS in every mode | eco, routed, `make clock-report` |
+| Clock skew | at most 80 ps | 72.8 ps in every mode | eco, routed, `make clock-report` |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | 117.1 ps on 16 of 8,167 pins, missed | eco, routed |
+| Slew (sign-off) | Liberty's 320 ps | 21 pins over at SS, worst 327.1 ps, missed | eco, routed |
 | Work requests per cycle | 1.0 | 1.000 | bench, +test=workload |
 | Counter updates per cycle per stream | 1.0 | 1.000 | bench, +test=workload |
 | Completion to work request | 8 cycles | 8 (7 alone, 8 after a lost bank cycle) | bench, +test=workload |
-| MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass | bench, +test=mbist |
-| Scan | 16 chains within 5% | 16 chains of 510 to 511 flops, flush passes | trial-six-lanes |
-| SLVT share | at most 35% | 9.8% | lanes6, routed |
-| Starting utilization, outline | 54%, 2:1 | 53.4%, 252.72 x 126.36 um die | trial-six-lanes |
-| Placed cells | about 48,000 | 59,388 after routing (7,286 hold cells) | lanes6, routed |
-| Routing | M1 to M7 for signals | no overflow, 0 router violations, nothing above M7 | lanes6, routed |
-| Static IR drop | 3% per rail | no figure: counter SRAMs off the grid | lanes6, routed |
-| Power | | 77.8 mW, 68.8 mW of it in the macros (estimate: abstract SRAM model) | lanes6, workload |
+| MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass | bench, +test=mbist; netlist, `make x-check` |
+| Scan | 16 chains within 5% | 16 chains of 510 to 511 flops, flush passes on the final netlist | eco, `make scan-flush` |
+| SLVT share | at most 35% | 7.9% | eco, `make counts` |
+| Starting utilization, outline | 54%, 2:1 | 53.3%, 252.72 x 126.36 um die | base, `make check-floorplan` |
+| Placed cells | about 48,000 | 60,726 after routing (8,823 hold cells) | eco, `make counts` |
+| Routing | M1 to M7 for signals | no overflow, 0 router violations, routing and drc checks pass | base and eco |
+| Static IR drop | 3% per rail | 2.33% on VDD, 2.40% on VSS (16.8 mV); estimate, SRAM power from the abstract model | eco |
+| Power | | 77.8 mW, 68.8 mW of it in the macros (estimate: abstract SRAM model) | eco, workload |
 | Coverage | 90% lines and branches | 99.1% and 96.4% | bench, RTL |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench, RTL |
 
@@ -73,7 +85,8 @@ planned eight lanes, so the block has 16.
 The build needs the installed tools of this machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with its ASAP7 platform in
 `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog and, for `make
-model` only, the Debian package rumur. `build/` holds everything built.
+model` only, the Debian package rumur, and for `make routed-pictures` only,
+ImageMagick's `convert`. `build/` holds everything built.
 
 ## Use
 
@@ -82,9 +95,10 @@ model` only, the Debian package rumur. `build/` holds everything built.
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through placement, the early sign-off on the placed database, our floorplan and scan check, and each of our checks against a bad input |
 | `make bench` | the testbench runs on the RTL through sign-off |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each restarting from the saved database of the stage before |
-| `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database (`flow/eco.tcl`): hold and slew judged on parasitics extracted from the wires, mended by swapping cells between the LVT, RVT and SLVT flavours of one footprint, so no wire moves; `flow/eco_report.tcl` times the result in a session of its own |
+| `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database: `flow/eco.tcl` judges hold and slew on parasitics extracted from the wires and picks swaps between the LVT, RVT and SLVT flavours of one footprint, `flow/eco_apply.tcl` makes them on the database as the router saved it (no wire moves), `flow/eco_report.tcl` times the result in a session of its own |
+| `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; hours, outside CI |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three hours, outside CI. Its stages have been run one by one in a working tree; the target itself has not yet been run end to end from a clean checkout |
 | `make check-floorplan` | utilization, outline, macro rows and orientations, keep-outs, pin edges, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts and SLVT share |
 | `make model` | the Murphi models (outside CI) |
