@@ -16,11 +16,15 @@ The block is **not signed off**. The second full pass (variant `base`, then
 the ECO variant `eco`) went from the frozen RTL through clock tree, routing
 with no overflow and no router violations, an ECO of threshold-voltage swaps
 on the routed database, fill and GDS. The sign-off command judged it
-`SIGNOFF OPEN`: every check passes but two, clock-pin slew (117.1 ps at TT
-against 60 ps on 16 pins, sinks placed 70 um from their leaf buffer) and slew
-after routing (21 pins up to 0.327 ns against 0.32 ns at SS), and both stand
-in [signoff/pending](signoff/pending) with their figures, beside the locked
-size limit that misstates the requirement. The specification is in
+`SIGNOFF OPEN`: 26 checks pass, five do not apply, and two are open,
+clock-pin slew (117.1 ps at TT against 60 ps on 16 pins, sinks placed 70 um
+from their leaf buffer) and slew after routing (21 pins over 0.32 ns at SS,
+worst 0.327 ns; 8 at FF, worst 0.330 ns). Both stand in
+[signoff/pending](signoff/pending) with their figures, beside the locked size
+limit that misstates the requirement. The clock tree is the stock tree
+builder's, with the project's own steps for the SRAM clock pins, the root
+padding and leaf slew; the plan's trunk and H-tree were built and missed the
+skew target (see the clock tree record in runs/). The specification is in
 [doc/](doc/index.rst), the run records in [runs/](runs/runs.rst).
 
 RTL freeze: commit f250c00 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). The
