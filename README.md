@@ -16,7 +16,7 @@ The block is **not signed off**. The second full pass (variant `base`, then
 the ECO variant `eco`) went from the frozen RTL through clock tree, routing
 with no overflow and no router violations, an ECO of threshold-voltage swaps
 on the routed database, fill and GDS. The sign-off command judged it
-`SIGNOFF OPEN`: 26 checks pass, five do not apply, and two are open,
+`SIGNOFF OPEN`: 26 checks pass, six do not apply, and two are open,
 clock-pin slew (117.1 ps at TT against 60 ps on 16 pins, sinks placed 70 um
 from their leaf buffer) and slew after routing (21 pins over 0.32 ns at SS,
 worst 0.327 ns; 8 at FF, worst 0.330 ns). Both stand in
