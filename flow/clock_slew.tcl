@@ -154,7 +154,9 @@ proc coe_clock_unpad {margin_ps} {
 # max_um from its driver moves to a buffer of the driver's size placed among
 # such sinks (groups of max_um / 2 across), fed from the net that feeds the
 # driver, so it keeps the same number of stages. Needs estimate_parasitics
-# again afterwards.
+# again afterwards. Tried once (run next, max_um 35): 69 buffers, and the
+# tree went from 300.2-369.3 ps to 319.5-460.1 ps at placement, since each
+# far load slows the whole branch of the net that feeds it. Off by default.
 proc coe_clock_split {max_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

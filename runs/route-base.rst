@@ -180,9 +180,15 @@ left under them; those rows left ``signoff/pending``.
 What is open
 ------------
 
-- Clock-pin slew: run ``next`` (``COE_CLOCK_SPLIT=35``, 69 far-sink buffers,
-  leaf slew judged on M3) was started from the same placement and had not
-  finished routing when this record was written.
+- Clock-pin slew. Run ``next`` (``COE_CLOCK_SPLIT=35``, from the same
+  placement) put 69 buffers in for far sinks and judged leaf slew on M3 (43
+  upsizes). Its tree read 319.5 to 460.1 ps with 140.6 ps of skew on
+  placement parasitics, against 300.2 to 369.3 ps and 69.2 ps without: each
+  far-sink buffer hangs on the net that feeds the leaf buffer, so a load up
+  to 70 um away slows that whole branch. Global route had no overflow; the
+  run was stopped in detailed routing. A far-sink buffer fed from the leaf
+  net itself, one stage later for those sinks only, is the next thing to
+  try.
 - Slew after routing on 21 pins: needs buffers, so a routed ECO or a larger
   slew margin at global route.
 - Hold cells on scan inputs (6,977): a chain order that keeps neighbours on

@@ -24,6 +24,8 @@ cts-base                f250c00     clock tree   +19.0     0.0        +19.4     
 grt-base                f250c00     global rt.   +15.4     0.0        +20.0     0         n/a    18,034
 route-base              f250c00     GDS          +28.8     0.0        +7.9      0         0      18,034
 eco                     4dc1478     GDS          +18.7     0.0        +10.7     0         0      18,034
+cts-next                4dc1478     clock tree   +26.8     0.0        +18.5     not run   n/a    n/a
+ci-clean-clone-3        430ba38     placement    not read  not read   not read  not run   n/a    not read
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -46,7 +48,10 @@ the flow of that commit; ``eco`` is the ECO on ``base``'s routed database
 with the stage of 4dc1478, and its row is sign-off's timing (func, SS for
 setup, FF for hold). The route-base row is the flow's final report for setup
 and the ECO's own extraction for hold. ci-clean-clone-2 is ``.ci/run`` in a
-fresh clone at f250c00: every step passed in 33 minutes.
+fresh clone at f250c00: every step passed in 33 minutes. ci-clean-clone-3
+is the same at 430ba38 (the flow of the eco run), which passed in about 45
+minutes beside other runs. cts-next is the far-sink experiment of
+:doc:`route-base` (What is open); it was stopped in detailed routing.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
