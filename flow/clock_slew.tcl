@@ -154,10 +154,14 @@ proc coe_clock_unpad {margin_ps} {
 # max_um from its driver moves to a buffer of the driver's size placed among
 # such sinks (groups of max_um / 2 across), fed from the net that feeds the
 # driver, so it keeps the same number of stages. Needs estimate_parasitics
-# again afterwards. Tried once (run next, max_um 35): 69 buffers, and the
-# tree went from 300.2-369.3 ps to 319.5-460.1 ps at placement, since each
-# far load slows the whole branch of the net that feeds it. Off by default.
-proc coe_clock_split {max_um} {
+# again afterwards. Off by default: at max_um 35 on the six-lane placement,
+# fed from the branch the tree went from 300.2-369.3 ps to 319.5-460.1 ps
+# (run next, before sinks were limited to register and macro pins), and fed
+# from the leaf to 300.2-403.0 ps with 102.8 ps of skew (run next3), the far
+# sinks being a stage later.
+# feed "branch": the far buffer hangs on the net that feeds the leaf buffer;
+# feed "leaf": it hangs on the leaf net itself, one stage later.
+proc coe_clock_split {max_um {feed_from branch}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$max_um * $dbu}]
@@ -182,10 +186,19 @@ proc coe_clock_split {max_um} {
     if {$feed eq "NULL"} {
       continue
     }
+    if {$feed_from eq "leaf"} {
+      set feed $net
+    }
     lassign [$driver getAvgXY] found dx dy
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
+        continue
+      }
+      # Only register and macro clock pins: the tree's own buffers stand far
+      # apart by design.
+      set master [[$iterm getInst] getMaster]
+      if {!([$master isSequential] || [$master isBlock]) || [string match ICG* [$master getName]]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y

@@ -86,6 +86,8 @@ export COE_CLOCK_TREE         = stock
 # Clock sinks farther than this from their leaf buffer (um) get a buffer of
 # their own after the tree (flow/clock_slew.tcl); 0 leaves them.
 export COE_CLOCK_SPLIT       ?= 0
+# branch or leaf: the net that a far-sink buffer hangs on.
+export COE_CLOCK_SPLIT_FEED  ?= branch
 export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there instead of inside the stock CTS step.

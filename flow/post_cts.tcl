@@ -109,7 +109,7 @@ source [file join [file dirname $::env(POST_CTS_TCL)] clock_slew.tcl]
 coe_clock_unpad 10
 # Off in the base run; see coe_clock_split.
 if {$::env(COE_CLOCK_SPLIT) > 0} {
-  coe_clock_split $::env(COE_CLOCK_SPLIT)
+  coe_clock_split $::env(COE_CLOCK_SPLIT) $::env(COE_CLOCK_SPLIT_FEED)
   # The slew of the leaves is judged on M3, which the routed leaves use, not
   # on the M5 of the tree's estimate.
   set_wire_rc -clock -layer M3

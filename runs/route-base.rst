@@ -186,9 +186,15 @@ What is open
   placement parasitics, against 300.2 to 369.3 ps and 69.2 ps without: each
   far-sink buffer hangs on the net that feeds the leaf buffer, so a load up
   to 70 um away slows that whole branch. Global route had no overflow; the
-  run was stopped in detailed routing. A far-sink buffer fed from the leaf
-  net itself, one stage later for those sinks only, is the next thing to
-  try.
+  run was stopped in detailed routing. That version also treated the
+  tree's own buffers as sinks, so it split upper tree nets too; fed from the
+  leaf net instead (``COE_CLOCK_SPLIT_FEED=leaf``, run ``next2``) it read
+  339.3 to 461.3 ps. Restricted to register and macro clock pins and fed
+  from the leaf net (run ``next3``, 16 buffers) it read 300.2 to 403.0 ps
+  with 102.8 ps of skew: the far sinks, one stage later, become the latest.
+  None of the three is in use; the cluster that the tree builder forms is
+  where the far sinks have to be kept out (sink clustering diameter), which
+  is not yet tried.
 - Slew after routing on 21 pins: needs buffers, so a routed ECO or a larger
   slew margin at global route.
 - Hold cells on scan inputs (6,977): a chain order that keeps neighbours on
