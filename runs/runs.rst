@@ -25,7 +25,7 @@ grt-base                f250c00     global rt.   +15.4     0.0        +20.0     
 route-base              f250c00     GDS          +28.8     0.0        +7.9      0         0      18,034
 eco                     4dc1478     GDS          +18.7     0.0        +10.7     0         0      18,034
 cts-next                4dc1478     clock tree   +26.8     0.0        +18.5     not run   n/a    n/a
-cts-next3               working     clock tree   +21.7     0.0        +15.2     not run   n/a    n/a
+cts-next3               ad74292     clock tree   +21.7     0.0        +15.2     not run   n/a    n/a
 ci-clean-clone-3        430ba38     placement    not read  not read   not read  not run   n/a    not read
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
