@@ -250,3 +250,157 @@ proc coe_clock_split {max_um {feed_from branch}} {
   utl::info FLW 962 "$added buffers for far clock sinks."
   return $added
 }
+
+# LEAF SLEW AFTER GLOBAL ROUTE
+# Placement parasitics (M5) undervalue the leaf wires, which are routed low:
+# run base met 45 ps on every register clock pin at placement and read up to
+# 64 ps at TT after routing on the leaves of lanes[0]'s issue-queue gate,
+# against sign-off's 60 ps (the slew there is the wire's, the same at SS, TT
+# and FF). Run cl1 read 70.3 ps on global-route parasitics at SS. Every clock
+# buffer whose register or macro clock pins read more than limit_ps on the
+# parasitics in use is upsized one step; one that is BUFx24 already is split
+# in two at the same stage: a second BUFx24 on the same input net takes the
+# sinks on the far side of the leaf (two-means on their locations) and sits at
+# their centre. The new net gets the leaf's routing rule. Returns the number
+# of changes; the caller legalizes, reroutes and estimates again.
+proc coe_clock_leaf_repair {limit_ps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set steps {
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  }
+  set work {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $steps [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set worst 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {!([$master isSequential] || [$master isBlock]) || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lappend sinks $iterm
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit_ps} {
+      lappend work [list $net $inst $worst $sinks]
+    }
+  }
+  set changes 0
+  foreach entry $work {
+    lassign $entry net inst worst sinks
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $steps $master]
+    if {$index < [llength $steps] - 1} {
+      set bigger [lindex $steps [expr {$index + 1}]]
+      $inst swapMaster [$db findMaster $bigger]
+      utl::info FLW 972 [format "%s %s -> %s (%.1f ps)" [$inst getName] $master $bigger $worst]
+      incr changes
+      continue
+    }
+    if {[llength $sinks] < 4} {
+      utl::warn FLW 973 [format "%s: %.1f ps on %d sinks of a BUFx24, left." [$net getName] $worst [llength $sinks]]
+      continue
+    }
+    # Two-means on the sinks' locations, seeded with the two farthest apart.
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set seed_a [lindex $points 0]
+    set best 0
+    foreach p $points {
+      foreach q $points {
+        set d [expr {abs([lindex $p 1] - [lindex $q 1]) + abs([lindex $p 2] - [lindex $q 2])}]
+        if {$d > $best} {
+          set best $d
+          set seed_a $p
+          set seed_b $q
+        }
+      }
+    }
+    set ax [lindex $seed_a 1]; set ay [lindex $seed_a 2]
+    set bx [lindex $seed_b 1]; set by [lindex $seed_b 2]
+    for {set i 0} {$i < 10} {incr i} {
+      set group_a {}
+      set group_b {}
+      foreach p $points {
+        lassign $p iterm x y
+        if {abs($x - $ax) + abs($y - $ay) <= abs($x - $bx) + abs($y - $by)} {
+          lappend group_a $p
+        } else {
+          lappend group_b $p
+        }
+      }
+      foreach side {a b} {
+        set group [set group_$side]
+        if {[llength $group] == 0} {
+          continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach p $group {
+          set sx [expr {$sx + [lindex $p 1]}]
+          set sy [expr {$sy + [lindex $p 2]}]
+        }
+        set ${side}x [expr {round($sx / [llength $group])}]
+        set ${side}y [expr {round($sy / [llength $group])}]
+      }
+    }
+    # The group farther from the present buffer moves to the new one.
+    lassign [[$inst findITerm Y] getAvgXY] found dx dy
+    if {abs($ax - $dx) + abs($ay - $dy) < abs($bx - $dx) + abs($by - $dy)} {
+      set moving $group_b
+      set cx $bx
+      set cy $by
+    } else {
+      set moving $group_a
+      set cx $ax
+      set cy $ay
+    }
+    if {[llength $moving] == 0 || [llength $moving] == [llength $points]} {
+      utl::warn FLW 973 [format "%s: %.1f ps, no split found, left." [$net getName] $worst]
+      continue
+    }
+    set name "clkbuf_split_[incr ::coe_clock_splits]"
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $output setSigType CLOCK
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $output setNonDefaultRule $rule
+    }
+    [$buffer findITerm Y] connect $output
+    foreach p $moving {
+      set iterm [lindex $p 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 974 [format "%s (%.1f ps): %d of %d sinks moved to %s at (%.1f, %.1f)." \
+      [$net getName] $worst [llength $moving] [llength $points] $name \
+      [expr {double($cx) / [$block getDbUnitsPerMicron]}] [expr {double($cy) / [$block getDbUnitsPerMicron]}]]
+    incr changes
+  }
+  return $changes
+}

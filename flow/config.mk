@@ -84,8 +84,10 @@ export POST_DETAIL_PLACE_TCL       = $(HOOK_DIR)/post_place.tcl
 # 218 ps of skew at SS against 76 ps from the stock builder, so stock is used.
 export COE_CLOCK_TREE         = stock
 # Clock sinks farther than this from their leaf buffer (um) get a buffer of
-# their own after the tree (flow/clock_slew.tcl); 0 leaves them.
-export COE_CLOCK_SPLIT       ?= 0
+# their own after the tree (flow/clock_slew.tcl); 0 leaves them. On the base
+# placement only lane 0's issue-queue gate had sinks over 60 um from their
+# leaf (four flops, 81 to 106 um); the next farthest was 57.9 um.
+export COE_CLOCK_SPLIT       ?= 60
 # branch or leaf: the net that a far-sink buffer hangs on.
 export COE_CLOCK_SPLIT_FEED  ?= branch
 export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
@@ -101,6 +103,9 @@ export HOLD_SLACK_MARGIN      = 20
 # limit at global route and had 65 pins over it after detailed routing,
 # worst 396 ps at SS.
 export SLEW_MARGIN            = 20
+# Slew is repaired again after global route until no pin is over the limit,
+# then setup and hold once more (flow/post_grt.tcl).
+export POST_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/post_grt.tcl
 # Hold margin of the ECO on the routed database (flow/eco.tcl), whose
 # parasitics are extracted from the wires.
 export COE_ECO_HOLD_MARGIN    = 8

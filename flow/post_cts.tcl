@@ -108,18 +108,14 @@ estimate_parasitics -placement
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_slew.tcl]
 coe_clock_unpad 10
 # Off in the base run; see coe_clock_split.
+# Runs next and next3 judged the upsizing below on M3 wires after a split,
+# which changed buffers across the whole tree; it is judged on M5 here, as in
+# run base, so that the split is the only change to the tree.
 if {$::env(COE_CLOCK_SPLIT) > 0} {
   coe_clock_split $::env(COE_CLOCK_SPLIT) $::env(COE_CLOCK_SPLIT_FEED)
-  # The slew of the leaves is judged on M3, which the routed leaves use, not
-  # on the M5 of the tree's estimate.
-  set_wire_rc -clock -layer M3
   estimate_parasitics -placement
 }
 coe_clock_upsize 45
-if {$::env(COE_CLOCK_SPLIT) > 0} {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
 
 report_worst_slack -max
 report_worst_slack -min

@@ -109,11 +109,15 @@ checks-fault: x-check-fault scan-flush-fault counts-fault
 .PHONY: signoff
 FINAL_VARIANT := eco
 FINAL_RESULTS := build/flow/results/asap7/coe_array/$(FINAL_VARIANT)
+# Cores for the sign-off run, and further flags (--record writes
+# runs/signoff.csv).
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) place cts grt route finish eco
 	$(MAKE) finish FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out build/signoff/coe_array || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D variant=$(FINAL_VARIANT) --out build/signoff/coe_array || status=1; \
 	$(MAKE) check-floorplan x-check || status=1; \
 	$(MAKE) scan-flush CHECK_RESULTS=$(FINAL_RESULTS) SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) counts COUNT_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \

@@ -1,0 +1,92 @@
+# POST GLOBAL ROUTE: CLOCK LEAVES, THEN SLEW REPAIR TO A FIXED POINT
+# The stock stage repairs slew once, then repairs setup and hold and reroutes
+# the changed nets twice, and judges nothing after that. Run base left the
+# stage with 23 pins over the 320 ps limit on global-route parasitics (worst
+# 375 ps at _83438_/A1, eight loads 80 um from a BUFx16f repeater; 356 ps at
+# _61076_/A2, four loads 60 um from a BUFx2), and detailed routing kept them:
+# 27 pins over before the ECO, 21 after its flavour swaps (up to 0.327 ns at
+# SS), whose drivers were SLVT already.
+# Here slew is repaired again on global-route parasitics until no pin is over
+# the limit (at most three rounds), the changed nets are rerouted each round,
+# and setup and hold are repaired once more at the end, since the new
+# buffers move arrival times. The guides in the database, which detailed
+# routing reads, follow each incremental reroute; route.guide is written
+# again for the record.
+# The flow sources this file inside a procedure.
+
+proc coe_grt_reroute {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+proc coe_clock_pin_slew {} {
+  set worst 0
+  set name ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set name [get_full_name $pin]
+    }
+  }
+  utl::info FLW 971 [format "Worst register clock-pin slew %.1f ps at %s." $worst $name]
+}
+
+source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] clock_slew.tcl]
+
+estimate_parasitics -global_routing
+coe_clock_pin_slew
+
+# SIGNAL SLEW
+for {set round 1} {$round <= 3} {incr round} {
+  set over [sta::max_slew_violation_count]
+  utl::info FLW 970 "Slew round $round: $over pins over the limit on global-route parasitics."
+  if {$over == 0} {
+    break
+  }
+  report_check_types -max_slew -violators -digits 1
+  repair_design_helper
+  coe_grt_reroute slew$round
+}
+set over [sta::max_slew_violation_count]
+utl::info FLW 970 "After slew repair: $over pins over the limit on global-route parasitics."
+
+# The HB1xp67 delay cell is freed for hold, as after the tree (post_cts.tcl).
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+repair_timing_helper
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+coe_grt_reroute timing
+
+# CLOCK LEAVES
+# Sign-off holds register clock pins to 60 ps at TT; the leaf slew is the
+# wire's and nearly the same at every corner. Leaves over 50 ps at SS on
+# global-route parasitics are upsized or split (coe_clock_leaf_repair).
+# This comes last: after these edits, repair_design stopped with EST-0104
+# (inconsistent parasitics state, run cl2), so no resizer command follows
+# them. Hold after them is judged again by the ECO on extracted parasitics.
+# The buffers and nets are made inside the incremental window: made before
+# it, the new nets were unknown to the router and detailed placement
+# crashed in its callback (GlobalRouter::addDirtyNet, run cl2).
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set changes [coe_clock_leaf_repair 50]
+  utl::info FLW 975 "Clock leaf round $round: $changes changes."
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_clock$round.rpt
+  estimate_parasitics -global_routing
+  if {$changes == 0} {
+    break
+  }
+}
+
+set over [sta::max_slew_violation_count]
+utl::info FLW 970 "Stage end: $over pins over the slew limit on global-route parasitics."
+report_check_types -max_slew -max_capacitance -violators -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+coe_clock_pin_slew
+write_guides $::env(RESULTS_DIR)/route.guide
