@@ -27,6 +27,9 @@ eco                     4dc1478     GDS          +18.7     0.0        +10.7     
 cts-next                4dc1478     clock tree   +26.8     0.0        +18.5     not run   n/a    n/a
 cts-next3               ad74292     clock tree   +21.7     0.0        +15.2     not run   n/a    n/a
 ci-clean-clone-3        430ba38     placement    not read  not read   not read  not run   n/a    not read
+cts-cl1                 ba6ecfc*    clock tree   +19.0     0.0        +19.4     not run   n/a    17,476
+grt-cl1                 ba6ecfc*    global rt.   +20.2     0.0        +20.0     0         n/a    18,053
+grt-cl2                 ba6ecfc     global rt.   +20.2     0.0        +9.7      0         n/a    18,053
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -54,6 +57,12 @@ is the same at 430ba38 (the flow of the eco run), which passed in about 45
 minutes beside other runs, and again at 9475363 in 25 minutes. cts-next is the far-sink experiment of
 :doc:`route-base` (What is open); it was stopped in detailed routing.
 
+The ``cl1`` and ``cl2`` rows start from ``base``'s placement. ``cl1`` ran
+the working tree just before ba6ecfc (far-sink buffers and the slew rounds
+after global route, without the clock-leaf repair) and was stopped in
+detailed routing; ``cl2`` is the flow of ba6ecfc. Their figures are the
+flow's own at the end of the stage (see :doc:`slew-closure`).
+
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
-:doc:`rtl-freeze`, :doc:`route-base`.
+:doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`.
