@@ -54,7 +54,8 @@ setup, FF for hold). The route-base row is the flow's final report for setup
 and the ECO's own extraction for hold. ci-clean-clone-2 is ``.ci/run`` in a
 fresh clone at f250c00: every step passed in 33 minutes. ci-clean-clone-3
 is the same at 430ba38 (the flow of the eco run), which passed in about 45
-minutes beside other runs, and again at 9475363 in 25 minutes. cts-next is the far-sink experiment of
+minutes beside other runs, and again at 9475363 in 25 minutes and at ba6ecfc
+in 29 minutes (beside two flow runs). cts-next is the far-sink experiment of
 :doc:`route-base` (What is open); it was stopped in detailed routing.
 
 The ``cl1`` and ``cl2`` rows start from ``base``'s placement. ``cl1`` ran
