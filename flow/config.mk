@@ -109,6 +109,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/post_grt.tcl
 # Hold margin of the ECO on the routed database (flow/eco.tcl), whose
 # parasitics are extracted from the wires.
 export COE_ECO_HOLD_MARGIN    = 8
+# Clock sinks later than this (ps, SS, extracted) get SLVT clock cells up to
+# their clock gate in the ECO (flow/eco.tcl); the target is 350 ps.
+export COE_ECO_CLOCK_MAX      = 350
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/layer_rc.tcl
