@@ -137,8 +137,11 @@ run is made.
      - Run lanes6, routed: skew 73.5 ps in every mode, insertion 404.5 ps
        against 350 ps. The H-tree was built and missed (154 ps of skew), so
        the stock tree builder is in use. Run eco, routed: 275.1 to 347.8 ps,
-       skew 72.8 ps in every mode, both met; sign-off's clock-pin slew fails
-       (117.1 ps at TT on 16 pins, sinks 70 um from their leaf buffer, open)
+       skew 72.8 ps in every mode, both met; sign-off's clock-pin slew failed
+       (117.1 ps at TT on 16 pins, sinks 70 um from their leaf buffer). Run
+       cl2eco2 (far-sink buffers, leaf repair after global route, clock ECO),
+       routed: 275.4 to 348.7 ps, skew 73.3 ps in every mode, clock-pin slew
+       45.0 ps at TT; sign-off passes
    * - R12
      - With a two-entry issue queue and registered credits, one lane alone
        fetches two tasks in three cycles, not one a cycle as first claimed.

@@ -30,6 +30,10 @@ ci-clean-clone-3        430ba38     placement    not read  not read   not read  
 cts-cl1                 ba6ecfc*    clock tree   +19.0     0.0        +19.4     not run   n/a    17,476
 grt-cl1                 ba6ecfc*    global rt.   +20.2     0.0        +20.0     0         n/a    18,053
 grt-cl2                 ba6ecfc     global rt.   +20.2     0.0        +9.7      0         n/a    18,053
+route-cl2               ba6ecfc     GDS          n/a       n/a        n/a       0         0      18,053
+cl2eco                  ba6ecfc     GDS          +38.0     0.0        +8.4      0         0      n/a
+cl2eco2                 105151c     GDS          +37.7     0.0        +8.4      0         0      18,053
+signoff-clean           ba6ecfc     GDS          +38.0     0.0        +8.4      0         0      18,053
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -62,7 +66,14 @@ The ``cl1`` and ``cl2`` rows start from ``base``'s placement. ``cl1`` ran
 the working tree just before ba6ecfc (far-sink buffers and the slew rounds
 after global route, without the clock-leaf repair) and was stopped in
 detailed routing; ``cl2`` is the flow of ba6ecfc. Their figures are the
-flow's own at the end of the stage (see :doc:`slew-closure`).
+flow's own at the end of the stage (see :doc:`slew-closure`). ``route-cl2``
+is the router's count; ``cl2eco`` (the ECO of ba6ecfc on ``cl2``) is
+sign-off's timing from a run of its parasitics, slack, clocks and
+electrical checks alone; ``cl2eco2`` (the ECO of 105151c on ``cl2``) is the
+full sign-off, ``SIGNOFF PASS``, recorded in runs/signoff.csv.
+``signoff-clean`` is ``make signoff`` from a fresh clone at ba6ecfc (173.7
+minutes): ``SIGNOFF FAIL`` on two stale pending rows and our clock report
+at 365.4 ps, both closed at 105151c.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,

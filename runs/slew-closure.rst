@@ -94,3 +94,90 @@ pin over the slew limit.
 
 ``cl1`` was stopped in detailed routing once ``cl2`` had its global route;
 ``cl2`` was routed in the working tree beside the clean run below.
+
+Detailed route and ECO
+----------------------
+
+``cl2``: 86.5 minutes on eight threads beside the clean run, 12.6 GB;
+violations by iteration 32,499, 6,630, 5,826, 390, 30, 2, 2, 0. The ECO of ba6ecfc on
+it (run ``cl2eco``) read setup +38.10 ps and hold +8.37 ps on the extracted
+wires, with 7 pins over the slew limit at up to 328.7 ps, and made three
+slew swaps; its own report after them showed no pin over. On that database
+``signoff run --only parasitics,slack,clocks,electrical`` passed every
+electrical and clock item (clock-pin slew and slew), failing only because
+the two pending rows had nothing left under them. ``make clock-report``,
+though, read 275.4 to 365.4 ps with 90.0 ps of skew: the two flops behind
+``clkbuf_far_0`` arrived 16.7 ps after the rest of the tree::
+
+  clkbuf_0 of the gate tree   BUFx16f L  out 239.3 ps
+  clkbuf_2_0_0 (branch)       BUFx24 L   out 280.4 ps
+    wire to clkbuf_far_0, 90 um            317.5 ps, 113.0 ps of slew
+  clkbuf_far_0                BUFx24 L   out 364.4 ps
+  iq_tail[92]/CLK                          365.4 ps
+
+The far-sink buffer hangs on its branch net, and the long branch wire's
+slew slows the buffer. Flavour swaps on the routed database, timed in a
+fresh session on the same SPEF: the far buffer and the branch buffer in
+SLVT gave 350.2 ps; with the gate tree's root buffer and the ICG as well,
+348.7 ps at most (the counter unit's port registers). That rule went into
+``flow/eco.tcl`` (105151c): clock cells from each sink later than
+``COE_ECO_CLOCK_MAX`` (350 ps) up to its clock gate go to SLVT.
+
+Run ``cl2eco2`` is that ECO on ``cl2``: four clock swaps (``clkbuf_far_0``,
+``clkbuf_2_0_0``, ``clkbuf_0`` of ``lanes[0].u_lane.iq_tail_clk`` and the
+gate ``lanes[0].u_lane.u_iq_tail_gate.u_icg``) and the same three slew
+swaps; setup +38.36 ps, hold +8.37 ps in the ECO's own report.
+
+Sign-off of ``cl2eco2``
+-----------------------
+
+``signoff run signoff/coe_array.toml -D variant=cl2eco2 -j 8 --record``
+(about 17 minutes beside the clean run) with the two rows taken out of
+``signoff/pending``::
+
+  SIGNOFF PASS coe_array: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  setup +37.7 ps (SS), hold +27.1 ps (SS) and +8.4 ps (FF), every mode
+  shift setup +5,675 ps at SS
+  clock-pin slew 45.0 ps at TT at worst, 0 of 8,167 pins over
+  slew 0 pins over, worst 318.7 ps at SS (_79976_/A2), 312.7 ps at FF
+  IR drop 2.33% VDD, 2.40% VSS; power 77.8 mW
+  coverage 99.1% lines, 96.5% branches; mutants 27/30 and 18/20
+
+Our own checks on the same database: ``make clock-report`` 275.4 to
+348.7 ps, 73.3 ps of skew in func, mbist and shift; ``make counts`` 60,966
+placed standard cells (9,029 hold cells, 4,768 buffers), SLVT 7.9%,
+utilization 58.5%; ``make scan-flush`` passes all 16 chains (510 and 511
+flops); ``make x-check`` and ``make check-floorplan`` pass.
+
+The worst hold path is 8.4 ps at FF, ``lanes[3].u_lane.iq_tail[66]`` to
+``lanes[3].u_lane.woken[2]``'s scan input. The leaf repair after global
+route took the flow's hold figure from +20.0 to +9.7 ps and no hold repair
+follows it (see EST-0104 above), so the margin there is thinner than the
+flow's 20 ps.
+
+.. image:: route-cl2eco2.png
+
+Clean run of ``make signoff``
+-----------------------------
+
+A fresh clone at ba6ecfc, with nothing built, ran ``make signoff
+SIGNOFF_FLAGS=--record`` on eight threads. Its placement, tree, global
+route and detailed route gave the same databases as ``cl1``/``cl2`` (the
+SHA-1 of ``3_5_place_dp``, ``4_1_cts``, ``5_1_grt`` and ``5_2_route`` in the
+flow's logs match), its detailed route took 83.3 minutes, and its ECO was
+that of ba6ecfc, as in ``cl2eco``.
+It took 173.7 minutes in all and exited with an error, as it should on a
+miss:
+
+- sign-off: ``SIGNOFF FAIL``, 26 passed, six not applicable, and clocks and
+  electrical failed on one item each, ``nothing fails under the pending
+  row``: the two rows of ``signoff/pending`` that this session's changes
+  made stale were still in that commit. Setup +38.0 ps, hold +8.4 ps.
+- our checks: floorplan (0 failed), X after reset, scan flush of all 16
+  chains and counts (60,966 placed standard cells, SLVT 7.9%) passed;
+  ``make clock-report`` failed at 275.4 to 365.4 ps with 90.0 ps of skew,
+  the same figures as ``cl2eco``.
+
+Both misses are closed at 105151c (the ECO's clock step, the pending rows
+removed), which ``cl2eco2`` shows on the same routed database.

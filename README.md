@@ -10,21 +10,26 @@ engine lanes of eight contexts and 256 tasks each, four two-port counter
 banks, 16 SRAM macros with MBIST collars, full scan in 16 chains and coarse
 clock gating.
 
-![Routed design, six lanes (run eco)](runs/route-base.png)
+![Routed design, six lanes (run cl2eco2)](runs/route-cl2eco2.png)
 
-The block is **not signed off**. The second full pass (variant `base`, then
-the ECO variant `eco`) went from the frozen RTL through clock tree, routing
-with no overflow and no router violations, an ECO of threshold-voltage swaps
-on the routed database, fill and GDS. The sign-off command judged it
-`SIGNOFF OPEN`: 26 checks pass, six do not apply, and two are open,
-clock-pin slew (117.1 ps at TT against 60 ps on 16 pins, sinks placed 70 um
-from their leaf buffer) and slew after routing (21 pins over 0.32 ns at SS,
-worst 0.327 ns; 8 at FF, worst 0.330 ns). Both stand in
-[signoff/pending](signoff/pending) with their figures, beside the locked size
-limit that misstates the requirement. The clock tree is the stock tree
-builder's, with the project's own steps for the SRAM clock pins, the root
-padding and leaf slew; the plan's trunk and H-tree were built and missed the
-skew target (see the clock tree record in runs/). The specification is in
+The block is **signed off** at its routed database of run `cl2eco2`:
+`signoff run signoff/coe_array.toml -D variant=cl2eco2 --record` gave
+`SIGNOFF PASS` (28 checks pass, six do not apply: frozen, antenna, rebuilt,
+levels, faults, record), with our own checks passing on the same database
+(clock insertion and skew, scan flush, counts and SLVT share, X after
+reset, floorplan). Its routed database is the one that `make signoff`
+built from a clean checkout at ba6ecfc (the detailed-route results are the
+same to the byte); the ECO of 105151c was then run on it in the working
+tree. `make signoff` at 105151c has not been run end to end: the clean run
+at ba6ecfc, with the ECO of that commit, ended `SIGNOFF FAIL` only on two
+stale rows of signoff/pending (nothing failed under them) and missed our
+clock insertion target by 15.4 ps, which the ECO of 105151c closes (see
+[runs/slew-closure.rst](runs/slew-closure.rst)). The one row left in
+[signoff/pending](signoff/pending) is the locked size limit that misstates
+the requirement. The clock tree is the stock tree builder's, with the
+project's own steps for the SRAM clock pins, the root padding, far sinks
+and leaf slew; the plan's trunk and H-tree were built and missed the skew
+target (see the clock tree record in runs/). The specification is in
 [doc/](doc/index.rst), the run records in [runs/](runs/runs.rst).
 
 RTL freeze: commit f250c00 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). The
@@ -37,32 +42,32 @@ a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The routed figures are from variant `eco` (RTL of f250c00), sign-off's unless
-the row names our own script. Timing is sign-off's, with extracted
-parasitics and 5% OCV.
+The routed figures are from variant `cl2eco2` (RTL of f250c00, flow of
+105151c), sign-off's unless the row names our own script. Timing is
+sign-off's, with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist | 1,250 ps at SS | +18.7 ps at SS | eco, routed |
-| Hold | not negative at SS and FF | +27.8 ps at SS, +10.7 ps at FF, in every mode | eco, routed |
-| Shift mode | 10 ns | +5,677 ps setup at SS, hold as above | eco, routed |
-| Clock insertion | at most 350 ps | 275.1 to 347.8 ps at SS in every mode | eco, routed, `make clock-report` |
-| Clock skew | at most 80 ps | 72.8 ps in every mode | eco, routed, `make clock-report` |
-| Clock-pin slew (sign-off) | at most 60 ps at TT | 117.1 ps on 16 of 8,167 pins, missed | eco, routed |
-| Slew (sign-off) | Liberty's 320 ps | 21 pins over at SS, worst 327.1 ps, missed | eco, routed |
+| Setup, func and mbist | 1,250 ps at SS | +37.7 ps at SS | cl2eco2, routed |
+| Hold | not negative at SS and FF | +27.1 ps at SS, +8.4 ps at FF, in every mode | cl2eco2, routed |
+| Shift mode | 10 ns | +5,675 ps setup at SS, hold as above | cl2eco2, routed |
+| Clock insertion | at most 350 ps | 275.4 to 348.7 ps at SS in every mode | cl2eco2, routed, `make clock-report` |
+| Clock skew | at most 80 ps | 73.3 ps in every mode | cl2eco2, routed, `make clock-report` |
+| Clock-pin slew (sign-off) | at most 60 ps at TT | 45.0 ps at worst, 0 of 8,167 pins over | cl2eco2, routed |
+| Slew (sign-off) | Liberty's 320 ps | 0 pins over, worst 318.7 ps at SS | cl2eco2, routed |
 | Work requests per cycle | 1.0 | 1.000 | bench, +test=workload |
 | Counter updates per cycle per stream | 1.0 | 1.000 | bench, +test=workload |
 | Completion to work request | 8 cycles | 8 (7 alone, 8 after a lost bank cycle) | bench, +test=workload |
 | MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass | bench, +test=mbist; netlist, `make x-check` |
-| Scan | 16 chains within 5% | 16 chains of 510 to 511 flops, flush passes on the final netlist | eco, `make scan-flush` |
-| SLVT share | at most 35% | 7.9% | eco, `make counts` |
+| Scan | 16 chains within 5% | 16 chains of 510 to 511 flops, flush passes on the final netlist | cl2eco2, `make scan-flush` |
+| SLVT share | at most 35% | 7.9% | cl2eco2, `make counts` |
 | Starting utilization, outline | 54%, 2:1 | 53.3%, 252.72 x 126.36 um die | base, `make check-floorplan` |
-| Placed cells | about 48,000 | 60,726 after routing (8,823 hold cells) | eco, `make counts` |
-| Routing | M1 to M7 for signals | no overflow, 0 router violations, routing and drc checks pass | base and eco |
-| Static IR drop | 3% per rail | 2.33% on VDD, 2.40% on VSS (16.8 mV); estimate, SRAM power from the abstract model | eco |
-| Power | | 77.8 mW, 68.8 mW of it in the macros (estimate: abstract SRAM model) | eco, workload |
-| Coverage | 90% lines and branches | 99.1% and 96.4% | bench, RTL |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench, RTL |
+| Placed cells | about 48,000 | 60,966 after routing (9,029 hold cells), missed | cl2eco2, `make counts` |
+| Routing | M1 to M7 for signals | no overflow, 0 router violations, routing and drc checks pass | cl2 and cl2eco2 |
+| Static IR drop | 3% per rail | 2.33% on VDD, 2.40% on VSS (16.8 mV); estimate, SRAM power from the abstract model | cl2eco2 |
+| Power | | 77.8 mW (estimate: abstract SRAM model) | cl2eco2, workload |
+| Coverage | 90% lines and branches | 99.1% and 96.5% | bench, RTL (cl2eco2 sign-off) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench, RTL (cl2eco2 sign-off) |
 
 NUM_LANES is 6: the sizing rule of the plan (placed count nearest 48,000
 within 6 to 10 lanes) picked it from the eight-lane trial placement, which
@@ -102,7 +107,7 @@ ImageMagick's `convert`. `build/` holds everything built.
 | `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database: `flow/eco.tcl` judges hold and slew on parasitics extracted from the wires and picks swaps between the LVT, RVT and SLVT flavours of one footprint, `flow/eco_apply.tcl` makes them on the database as the router saved it (no wire moves), `flow/eco_report.tcl` times the result in a session of its own |
 | `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three hours, outside CI. Its stages have been run one by one in a working tree; the target itself has not yet been run end to end from a clean checkout |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three and a half hours on eight threads, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). Run end to end from a clean clone at ba6ecfc (see runs/slew-closure.rst); not yet at 105151c, whose ECO changed |
 | `make check-floorplan` | utilization, outline, macro rows and orientations, keep-outs, pin edges, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts and SLVT share |
 | `make model` | the Murphi models (outside CI) |
