@@ -114,7 +114,14 @@ FINAL_RESULTS := build/flow/results/asap7/coe_array/$(FINAL_VARIANT)
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) place cts grt route finish eco
+	$(MAKE) place cts grt route finish
+	$(MAKE) signoff-eco
+
+# The part of make signoff after detailed routing: the ECO on the routed base
+# database, its final stage, the sign-off command and our own checks.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) eco
 	$(MAKE) finish FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D variant=$(FINAL_VARIANT) --out build/signoff/coe_array || status=1; \

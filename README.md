@@ -107,7 +107,7 @@ ImageMagick's `convert`. `build/` holds everything built.
 | `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database: `flow/eco.tcl` judges hold and slew on parasitics extracted from the wires and picks swaps between the LVT, RVT and SLVT flavours of one footprint, `flow/eco_apply.tcl` makes them on the database as the router saved it (no wire moves), `flow/eco_report.tcl` times the result in a session of its own |
 | `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three and a half hours on eight threads, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). Run end to end from a clean clone at ba6ecfc (see runs/slew-closure.rst); not yet at 105151c, whose ECO changed |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three and a half hours on eight threads, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). Run end to end from a clean clone at ba6ecfc (see runs/slew-closure.rst); not yet at 105151c, whose ECO changed. `make signoff-eco` is its part after detailed routing |
 | `make check-floorplan` | utilization, outline, macro rows and orientations, keep-outs, pin edges, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts and SLVT share |
 | `make model` | the Murphi models (outside CI) |
