@@ -34,6 +34,7 @@ route-cl2               ba6ecfc     GDS          n/a       n/a        n/a       
 cl2eco                  ba6ecfc     GDS          +38.0     0.0        +8.4      0         0      n/a
 cl2eco2                 105151c     GDS          +37.7     0.0        +8.4      0         0      18,053
 signoff-clean           ba6ecfc     GDS          +38.0     0.0        +8.4      0         0      18,053
+signoff-eco-clean       6f28be5     GDS          +37.7     0.0        +8.4      0         0      18,053
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -59,7 +60,7 @@ and the ECO's own extraction for hold. ci-clean-clone-2 is ``.ci/run`` in a
 fresh clone at f250c00: every step passed in 33 minutes. ci-clean-clone-3
 is the same at 430ba38 (the flow of the eco run), which passed in about 45
 minutes beside other runs, and again at 9475363 in 25 minutes and at ba6ecfc
-in 29 minutes (beside two flow runs). cts-next is the far-sink experiment of
+in 29 minutes (beside two flow runs), and at 6f28be5 in 26 minutes. cts-next is the far-sink experiment of
 :doc:`route-base` (What is open); it was stopped in detailed routing.
 
 The ``cl1`` and ``cl2`` rows start from ``base``'s placement. ``cl1`` ran
@@ -73,7 +74,9 @@ electrical checks alone; ``cl2eco2`` (the ECO of 105151c on ``cl2``) is the
 full sign-off, ``SIGNOFF PASS``, recorded in runs/signoff.csv.
 ``signoff-clean`` is ``make signoff`` from a fresh clone at ba6ecfc (173.7
 minutes): ``SIGNOFF FAIL`` on two stale pending rows and our clock report
-at 365.4 ps, both closed at 105151c.
+at 365.4 ps, both closed at 105151c. ``signoff-eco-clean`` is ``make
+signoff-eco`` in that clone fast-forwarded to 6f28be5, on its own routed
+database: ``SIGNOFF PASS`` and all our checks, the figures of ``cl2eco2``.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,

@@ -181,3 +181,16 @@ miss:
 
 Both misses are closed at 105151c (the ECO's clock step, the pending rows
 removed), which ``cl2eco2`` shows on the same routed database.
+
+The same clone was then fast-forwarded to 6f28be5, which splits the target
+so that its part after detailed routing runs alone, and ran ``make
+signoff-eco SIGNOFF_FLAGS=--record`` on its own routed database (35.5
+minutes, exit 0): the ECO made the same seven swaps as in ``cl2eco2``,
+sign-off gave ``SIGNOFF PASS`` (28 passed, six not applicable) and wrote the
+same figures to runs/signoff.csv as the working tree's run, and floorplan,
+X after reset, scan flush, counts and the clock report (275.4 to 348.7 ps,
+73.3 ps of skew in every mode) passed. ``make signoff`` itself has not been
+run end to end at 105151c or later.
+
+``.ci/run`` passed in clean clones at ba6ecfc (29 minutes) and at 6f28be5
+(26 minutes), both beside flow runs.

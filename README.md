@@ -20,10 +20,14 @@ levels, faults, record), with our own checks passing on the same database
 reset, floorplan). Its routed database is the one that `make signoff`
 built from a clean checkout at ba6ecfc (the detailed-route results are the
 same to the byte); the ECO of 105151c was then run on it in the working
-tree. `make signoff` at 105151c has not been run end to end: the clean run
-at ba6ecfc, with the ECO of that commit, ended `SIGNOFF FAIL` only on two
-stale rows of signoff/pending (nothing failed under them) and missed our
-clock insertion target by 15.4 ps, which the ECO of 105151c closes (see
+tree, and again from committed files in the same clean clone fast-forwarded
+to 6f28be5 (`make signoff-eco`, the part of `make signoff` after detailed
+routing: `SIGNOFF PASS`, every check of ours passing, exit 0, the same
+figures in runs/signoff.csv). `make signoff` has not been run end to end at
+the final flow: the clean run at ba6ecfc, with the ECO of that commit,
+ended `SIGNOFF FAIL` only on two stale rows of signoff/pending (nothing
+failed under them) and missed our clock insertion target by 15.4 ps, which
+the ECO of 105151c closes (see
 [runs/slew-closure.rst](runs/slew-closure.rst)). The one row left in
 [signoff/pending](signoff/pending) is the locked size limit that misstates
 the requirement. The clock tree is the stock tree builder's, with the
@@ -107,7 +111,7 @@ ImageMagick's `convert`. `build/` holds everything built.
 | `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database: `flow/eco.tcl` judges hold and slew on parasitics extracted from the wires and picks swaps between the LVT, RVT and SLVT flavours of one footprint, `flow/eco_apply.tcl` makes them on the database as the router saved it (no wire moves), `flow/eco_report.tcl` times the result in a session of its own |
 | `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three and a half hours on eight threads, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). Run end to end from a clean clone at ba6ecfc (see runs/slew-closure.rst); not yet at 105151c, whose ECO changed. `make signoff-eco` is its part after detailed routing |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; about three and a half hours on eight threads, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). Run end to end from a clean clone at ba6ecfc (see runs/slew-closure.rst); not yet at 105151c or later, whose ECO changed. `make signoff-eco` is its part after detailed routing, run in that clone at 6f28be5 (35.5 minutes, passed) |
 | `make check-floorplan` | utilization, outline, macro rows and orientations, keep-outs, pin edges, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts and SLVT share |
 | `make model` | the Murphi models (outside CI) |
