@@ -112,7 +112,9 @@ run is made.
        cells. ``NUM_LANES`` = 6. Trial placement, six lanes: 50,838 cells.
        Run eco (routed, six lanes): 60,726 cells, 8,823 of them hold cells;
        6,977 stand ahead of scan inputs (the estimate was 2,400), and 546
-       macro inputs have one ``HB1xp67`` ahead, none a chain
+       macro inputs have one ``HB1xp67`` ahead, none a chain. Run cl2eco2
+       (signed off): 60,966 cells, 9,029 of them hold cells, not broken
+       down by endpoint
    * - R10
      - 570 to 700 nets through a 10 um spine against about 420 usable
        horizontal tracks.
