@@ -156,6 +156,26 @@ route took the flow's hold figure from +20.0 to +9.7 ps and no hold repair
 follows it (see EST-0104 above), so the margin there is thinner than the
 flow's 20 ps.
 
+Worst paths of that sign-off (func; the same in mbist), in short. Setup at
+SS, an input path timed against the clock of a loader register::
+
+  cfg_valid (in), 650 ps external delay after u_cfg_loader.tag[2]/CLK
+    at 319.5 ps                                    arrival  983.9 ps
+  hold13929 HB1xp67, input104 BUFx2, NAND2, INV, AO21x2, AND2x2,
+  place7240 BUFx5 (fanout 48), AO21x1, hold11862 HB1xp67
+  u_cfg_loader.in_data0[34]/D                      arrival 1434.2 ps
+  clock at its flop 1530.9 ps, uncertainty 40 ps, setup 19 ps
+                                                   slack    +37.7 ps
+
+Hold at FF, a scan-shift path on the flop that the leaf repair moved alone
+to ``clkbuf_split_1``, so that it launches 23 ps before its neighbour
+captures::
+
+  lanes[3].u_lane.iq_tail[66]/CLK 181.7 ps, QN 209.7 ps
+  hold14135 HB1xp67, woken[2]/SI arrival 225.2 ps
+  woken[2]/CLK 204.7 ps, uncertainty 10 ps, CRPR -3.5 ps, hold 5.7 ps
+                                                   slack     +8.4 ps
+
 .. image:: route-cl2eco2.png
 
 Clean run of ``make signoff``
