@@ -18,8 +18,8 @@ The block is **signed off** at its routed database of run `cl2eco2`:
 levels, faults, record), with our own checks passing on the same database
 (clock insertion and skew, scan flush, counts and SLVT share, X after
 reset, floorplan). Its routed database is the one that `make signoff`
-built from a clean checkout at ba6ecfc (the detailed-route results are the
-same to the byte); the ECO of 105151c was then run on it in the working
+built from a clean checkout at ba6ecfc (the flow's logs give the same
+SHA-1 for both routed databases); the ECO of 105151c was then run on it in the working
 tree, and again from committed files in the same clean clone fast-forwarded
 to 6f28be5 (`make signoff-eco`, the part of `make signoff` after detailed
 routing: `SIGNOFF PASS`, every check of ours passing, exit 0, the same
