@@ -80,3 +80,9 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 6000
+
+# Outline fixed at RTL freeze: 54% starting utilization, 2:1 (die 252.72 x 126.36 um).
+[[goal]]
+figure = "die_area_um2"
+min = 31933.0
+max = 31934.0
