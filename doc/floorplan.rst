@@ -13,9 +13,14 @@ Macro sizes and pins come from the platform's abstract SRAM models.
 Outline
 -------
 
-The floorplan step sizes the core from the synthesized netlist at the
-starting utilization of 54% and logs the arithmetic. The figures below are
-from the trial placement, six lanes.
+The outline was derived at the RTL freeze from the synthesized netlist at a
+starting utilization of 54%, and is fixed since then: the flow's settings
+carry the die and core boxes (``DIE_AREA`` and ``CORE_AREA``), the floorplan
+step only reports the utilization that a netlist gives on them, and the
+floorplan check holds the placed database and the settings to them to the
+database unit. The derivation below is from the trial placement, six lanes;
+the frozen netlist gave 6,895.7 um2 of cells, the same 460 rows and 53.3%
+(runs/rtl-freeze.rst).
 
 ==========================  ================================================
 Item                        Value

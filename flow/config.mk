@@ -48,10 +48,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # FLOORPLAN
-# Starting values only. The floorplan hook turns them into exact die and core
-# boxes on the row grid and logs the arithmetic.
-export CORE_UTILIZATION   = 54
-export CORE_ASPECT_RATIO  = 0.5
+# The outline was frozen with the RTL: core from 54% starting utilization at
+# 2:1 on the row grid, margins of 40 sites and 4 rows (doc/floorplan.rst,
+# Outline). The floorplan hook only reports the utilization on it.
+export DIE_AREA           = 0 0 252.720 126.360
+export CORE_AREA          = 2.160 1.080 250.560 125.280
 export COE_HUB_WIDTH      = 55
 export COE_COLLAR_WIDTH   = 14
 export COE_SPINE_HEIGHT   = 20
@@ -90,6 +91,10 @@ export COE_CLOCK_TREE         = stock
 export COE_CLOCK_SPLIT       ?= 60
 # branch or leaf: the net that a far-sink buffer hangs on.
 export COE_CLOCK_SPLIT_FEED  ?= branch
+# leaf: the scan chains are stitched again once the tree is built, each hop
+# within a clock leaf where it can be (flow/scan_order.tcl); place keeps the
+# order from placement.
+export COE_SCAN_ORDER        ?= leaf
 export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there instead of inside the stock CTS step.

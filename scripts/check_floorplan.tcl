@@ -21,6 +21,8 @@ set chain_spread 0.05
 set top_signal_layer M7
 set supply_pin_layer M9
 set hub_width_um 60.0
+set frozen_die {0 0 252.72 126.36}
+set frozen_core {2.16 1.08 250.56 125.28}
 
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
   puts "FAIL  database  no placed database given in CHECK_ODB"
@@ -42,6 +44,43 @@ set die_h [um [$die dy]]
 set aspect [expr {$die_w / $die_h}]
 verdict [expr {abs($aspect - $aspect_target) <= 0.02 * $aspect_target}] outline/aspect \
   [format "die %.2f x %.2f um, aspect %.3f" $die_w $die_h $aspect]
+
+# The outline was frozen with the RTL: the database and the flow's settings
+# must both carry it, to the database unit.
+proc box_matches {box target} {
+  global dbu
+  set ok 1
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] goal $target {
+    if {$value != round($goal * $dbu)} {
+      set ok 0
+    }
+  }
+  return $ok
+}
+proc box_text {box} {
+  return [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+verdict [box_matches $die $frozen_die] outline/die "die [box_text $die] um, frozen $frozen_die"
+verdict [box_matches $core $frozen_core] outline/core "core [box_text $core] um, frozen $frozen_core"
+
+set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
+set config_die ""
+set config_core ""
+if {[file exists $config]} {
+  set stream [open $config]
+  foreach line [split [read $stream] "\n"] {
+    regexp {^\s*export\s+DIE_AREA\s*[?:]?=\s*(.*\S)} $line -> config_die
+    regexp {^\s*export\s+CORE_AREA\s*[?:]?=\s*(.*\S)} $line -> config_core
+  }
+  close $stream
+}
+set settings_ok [expr {[llength $config_die] == 4 && [llength $config_core] == 4}]
+foreach value [concat $config_die $config_core] goal [concat $frozen_die $frozen_core] {
+  if {![string is double -strict $value] || abs($value - $goal) > 0.0005} {
+    set settings_ok 0
+  }
+}
+verdict $settings_ok outline/settings "DIE_AREA '$config_die', CORE_AREA '$config_core' in $config"
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
@@ -260,7 +299,6 @@ verdict [expr {$wrong_side == 0}] pins/side "$wrong_side signal pins off their e
 verdict [expr {$wrong_layer == 0}] pins/layer "$wrong_layer pins on a wrong layer (signals up to $top_signal_layer, supplies on $supply_pin_layer)"
 
 # ROUTING LAYERS
-set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
 set max_layer ""
 if {[file exists $config]} {
   set stream [open $config]

@@ -27,5 +27,10 @@ odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $wi
 $bpin setPlacementStatus PLACED
 puts "damaged: ev0_valid moved to the north edge"
 
+# Die grown by one row pitch to the north
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
+puts "damaged: die top moved up by 0.27 um"
+
 file mkdir build/checks
 write_db build/checks/damaged.odb
