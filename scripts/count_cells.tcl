@@ -16,14 +16,64 @@ proc area_um2 {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+proc is_hold {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match HB* $name] || ([string match BUF* $name] && [string match hold* [$inst getName]])}]
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# What a hold cell delays: the pins at the end of its chain of hold cells.
+proc hold_kind {inst} {
+  set kind other
+  set queue [list $inst]
+  set seen 0
+  while {[llength $queue] > 0 && $seen < 64} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    incr seen
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[is_hold $load_inst]} {
+          lappend queue $load_inst
+        } elseif {[[$load_inst getMaster] isBlock]} {
+          set kind macro
+        } elseif {[[$load getMTerm] getName] eq "SI" && [kind_rank $kind] < 1} {
+          set kind scan
+        }
+      }
+    }
+  }
+  return $kind
+}
+
+proc kind_rank {kind} {
+  return [lsearch {other scan macro} $kind]
+}
+
 # CLASSIFY
 # Classes follow the ASAP7 cell names. Hold repair in OpenROAD inserts plain
 # buffers named hold*, so those are counted as hold cells too.
 set counts [dict create]
-foreach class {cells placed flops latches clock_gates buffers inverters hold ties slvt taps fill decap macros} {
+foreach class {cells placed flops latches clock_gates clock_cells buffers inverters hold ties slvt taps fill decap macros} {
   dict set counts $class 0
 }
 set macro_masters [dict create]
+set hold_kinds [dict create scan 0 macro 0 other 0]
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -71,8 +121,11 @@ foreach inst [$block getInsts] {
     dict incr counts latches
   } elseif {[string match ICG* $name]} {
     dict incr counts clock_gates
-  } elseif {[string match HB* $name] || ([string match BUF* $name] && [string match hold* [$inst getName]])} {
+  } elseif {[is_hold $inst]} {
     dict incr counts hold
+    dict incr hold_kinds [hold_kind $inst]
+  } elseif {[regexp {^(BUF|INV)} $name] && [drives_clock $inst]} {
+    dict incr counts clock_cells
   } elseif {[string match BUF* $name]} {
     dict incr counts buffers
   } elseif {[string match INV* $name]} {
@@ -89,10 +142,21 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 puts "INFO  database  $::env(COUNT_ODB)"
 puts [format "%-22s %8d  (%d placed)" "standard cells" $cells [dict get $counts placed]]
-foreach {class label} {flops flops latches latches clock_gates "clock gates" buffers buffers
-                       inverters inverters hold "hold cells" ties "tie cells"} {
-  puts [format "  %-20s %8d" $label [dict get $counts $class]]
+set logic [expr {$cells}]
+foreach class {flops latches clock_gates clock_cells buffers inverters hold ties} {
+  set logic [expr {$logic - [dict get $counts $class]}]
 }
+foreach {class label} {flops flops latches latches clock_gates "clock gates" clock_cells "clock buffers"
+                       buffers buffers inverters inverters hold "hold cells" ties "tie cells"} {
+  puts [format "  %-20s %8d" $label [dict get $counts $class]]
+  if {$class eq "hold"} {
+    foreach {kind label} {scan "at scan inputs" macro "at macro inputs" other "other"} {
+      puts [format "    %-18s %8d" $label [dict get $hold_kinds $kind]]
+    }
+  }
+}
+puts [format "  %-20s %8d" "logic gates" $logic]
+puts [format "cell area              %.1f um2" $cell_area]
 puts [format "%-22s %8d" taps [dict get $counts taps]]
 puts [format "%-22s %8d" "fill and decap" [expr {[dict get $counts fill] + [dict get $counts decap]}]]
 puts [format "%-22s %8d" macros [dict get $counts macros]]

@@ -28,9 +28,8 @@ the final flow: the clean run at ba6ecfc, with the ECO of that commit,
 ended `SIGNOFF FAIL` only on two stale rows of signoff/pending (nothing
 failed under them) and missed our clock insertion target by 15.4 ps, which
 the ECO of 105151c closes (see
-[runs/slew-closure.rst](runs/slew-closure.rst)). The one row left in
-[signoff/pending](signoff/pending) is the locked size limit that misstates
-the requirement. The clock tree is the stock tree builder's, with the
+[runs/slew-closure.rst](runs/slew-closure.rst)). No row is left in signoff/pending: the locked `cells` is the ceiling of the
+size check, not the placed-size estimate (see Size below the targets). The clock tree is the stock tree builder's, with the
 project's own steps for the SRAM clock pins, the root padding, far sinks
 and leaf slew; the plan's trunk and H-tree were built and missed the skew
 target (see the clock tree record in runs/). The specification is in
