@@ -100,10 +100,12 @@ export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
 # timing is repaired there instead of inside the stock CTS step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/post_cts.tcl
-# The routed six-lane run (lanes6) met hold in the flow at a 15 ps margin
-# and missed it at sign-off by 4.65 ps on one scan path; 20 ps covers that
-# path's error of about 20 ps.
-export HOLD_SLACK_MARGIN      = 20
+# Hold margin of the repairs after the tree and after global route. In run
+# cl2, endpoints that left the tree's repair within 15 ps of its margin lost
+# up to 7.8 ps by sign-off in 99 cases of 100 and up to 18 ps in 999 of 1000
+# (the worst on a leaf split after the last repair); the repair after global
+# route and the ECO's 8 ps on extracted parasitics take that tail.
+export HOLD_SLACK_MARGIN     ?= 15
 # Repair aims 20% under the Liberty slew limit (256 of 320 ps): lanes6 met the
 # limit at global route and had 65 pins over it after detailed routing,
 # worst 396 ps at SS.

@@ -117,6 +117,15 @@ if {$::env(COE_CLOCK_SPLIT) > 0} {
 }
 coe_clock_upsize 45
 
+# SCAN ORDER
+# The chains are stitched again on the built tree (flow/scan_order.tcl), and
+# the chain file of the build is rewritten.
+if {$::env(COE_SCAN_ORDER) eq "leaf"} {
+  source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
+  coe_scan_order 16 $::env(RESULTS_DIR)/coe_array.scan_chains
+  estimate_parasitics -placement
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
