@@ -8,4 +8,5 @@ coe_array
    floorplan
    test
    interface
+   integration
    design_review

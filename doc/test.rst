@@ -3,14 +3,16 @@ Test integration
 
 The array has two test features for the adapter's test plan: a memory BIST
 that checks all 16 SRAM macros at speed, and full scan in 16 chains. Both use
-the functional clock ``clk`` and need no other clock or supply.
+the functional clock ``clk`` and need no other clock or supply. The figures
+below are from run cl2eco2, the signed-off build.
 
 MBIST
 -----
 
 The MBIST controller runs March C- on every macro in parallel. It is
 requested by holding ``mbist_mode`` high while ``rst_n`` is low. The array
-samples the pin during reset, so it may change only while ``rst_n`` is low.
+samples the pin at every edge in reset, so it may change only while
+``rst_n`` is low.
 
 =================  =========  ================================================
 Port               Direction  Use
@@ -27,70 +29,115 @@ Procedure:
 1. Hold ``rst_n`` low with ``mbist_mode`` high for at least three cycles of
    ``clk`` at 1,250 ps or slower.
 2. Release ``rst_n`` and keep ``mbist_mode`` high.
-3. Wait for ``mbist_done``. It rises 2,569 cycles after the release
-   (``+test=mbist`` on RTL, six lanes), against a limit of 6,000.
+3. Wait for ``mbist_done``, which rises 2,569 cycles after the release
+   against a limit of 6,000.
 4. Read ``mbist_fail``, or send READ_STATUS with the MBIST target (header bit
    52 set) to read each macro's fail bit.
 
 The sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0 over
-256 addresses with solid data backgrounds. The 128-word counter SRAMs take
-the same sequence and act only on addresses 0 to 127, writing through their
-write port and reading through their read port.
+256 addresses with solid data backgrounds, one operation per cycle, which is
+2,560 cycles. Reset staging, the lane register, the read and the last compare
+add the other 9. The 128-word counter SRAMs take the same sequence and act
+only on addresses 0 to 127, writing through their write port and reading
+through their read port.
+
+The cycle count is the same on the RTL and on both netlists of cl2eco2. The
+gate-level runs are sign-off's, without cell delays, and start from four
+register states (three random seeds and all ones). Every MBIST result rests
+on our behavioural SRAM models.
+
+===================  ===============  ======================================
+Design               Bench run        ``mbist_done`` after release
+===================  ===============  ======================================
+RTL                  ``+test=mbist``  2,569 cycles
+Synthesized netlist  ``+test=mbist``  2,569 cycles from every start state
+Final netlist        ``+test=mbist``  2,569 cycles from every start state
+===================  ===============  ======================================
+
+The fault runs (``+test=mbist_fault``) stick one data bit in one macro model
+and pass only when that macro's fail bit is set alone with ``mbist_fail``
+high. Both cases pass on the RTL and on both netlists.
+
+==========================  ==================  ============
+Macro model                 Stuck bit           Fail bit set
+==========================  ==================  ============
+lane 5, ``hi`` task SRAM    data bit 37 at 1    11
+counter bank 2              data bit 40 at 0    14
+==========================  ==================  ============
+
+Fail-bit map
+~~~~~~~~~~~~
 
 The READ_STATUS MBIST word has ``done`` in bit 63, ``fail`` in bit 62, MBIST
-mode in bit 61 and the fail bits in [15:0]:
+mode in bit 61 and the fail bits in [15:0]. At six lanes the map is:
 
-=========  ================================================
-Bits       Macro
-=========  ================================================
-2l         lane l, ``lo`` task SRAM (task bits 63:0)
-2l + 1     lane l, ``hi`` task SRAM (task bits 127:64)
-12 to 15   counter banks 0 to 3
-=========  ================================================
+===  ==================================================  ================
+Bit  Macro instance                                      Holds
+===  ==================================================  ================
+0    ``lanes[0].u_lane.u_lo_sram.u_macro``               task bits 63:0
+1    ``lanes[0].u_lane.u_hi_sram.u_macro``               task bits 127:64
+2    ``lanes[1].u_lane.u_lo_sram.u_macro``               task bits 63:0
+3    ``lanes[1].u_lane.u_hi_sram.u_macro``               task bits 127:64
+4    ``lanes[2].u_lane.u_lo_sram.u_macro``               task bits 63:0
+5    ``lanes[2].u_lane.u_hi_sram.u_macro``               task bits 127:64
+6    ``lanes[3].u_lane.u_lo_sram.u_macro``               task bits 63:0
+7    ``lanes[3].u_lane.u_hi_sram.u_macro``               task bits 127:64
+8    ``lanes[4].u_lane.u_lo_sram.u_macro``               task bits 63:0
+9    ``lanes[4].u_lane.u_hi_sram.u_macro``               task bits 127:64
+10   ``lanes[5].u_lane.u_lo_sram.u_macro``               task bits 63:0
+11   ``lanes[5].u_lane.u_hi_sram.u_macro``               task bits 127:64
+12   ``u_counter_unit.g_bank[0].u_bank.u_sram.u_macro``  counter bank 0
+13   ``u_counter_unit.g_bank[1].u_bank.u_sram.u_macro``  counter bank 1
+14   ``u_counter_unit.g_bank[2].u_bank.u_sram.u_macro``  counter bank 2
+15   ``u_counter_unit.g_bank[3].u_bank.u_sram.u_macro``  counter bank 3
+===  ==================================================  ================
+
+In general bit 2l is lane l's ``lo`` SRAM, bit 2l + 1 its ``hi`` SRAM and bit
+2N + b counter bank b, with N = ``NUM_LANES``.
 
 While MBIST mode is active the event and work-request ports stay idle, and
 the loader answers every request kind but READ_STATUS with status
 MBIST_MODE. A functional reset (``rst_n`` low with ``mbist_mode`` low) ends
-MBIST mode. Task SRAM contents are not defined after a test.
+MBIST mode. A passing test leaves every task SRAM word and every counter word
+at zero, so schedules must be loaded again after MBIST.
 
 Scan
 ----
 
-Every flop is an ``SDFHx*`` scan flop. The flops are stitched by placement
-into 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, with heads and tails
-on the south edge. The chain lengths and the flop order are written by the
-flow to ``coe_array.scan_chains`` in the results folder, which is part of the
-hand-off.
+Every flop is an ``SDFHx*`` scan flop. The flops are stitched into 16
+chains, from ``scan_in[k]`` to ``scan_out[k]``, with their ports on the
+south edge. The flow writes the chain lengths and the flop order of each
+build to ``coe_array.scan_chains`` in its results folder, and that file is
+part of the hand-off. The order changes with every build, so the pattern
+generator must read it from the build that is delivered.
 
 The SDFH flop has only a QN output, so every flop inverts the shifted data.
 A chain of odd length gives ``scan_out`` inverted against ``scan_in``, one of
-even length gives it true. At the trial placement (six lanes) the chains were:
+even length gives it true. The table below is printed from the chain file of
+cl2eco2. Head and tail name the flop next to ``scan_in[k]`` and the flop
+that drives ``scan_out[k]``.
 
-=============================  ======  =========
-Chains                         Flops   scan_out
-=============================  ======  =========
-0, 1, 3, 5, 7, 8, 10, 12, 14   510     true
-2, 4, 6, 9, 11, 13, 15         511     inverted
-=============================  ======  =========
-
-The lengths are within 0.2% of each other. They follow the netlist and are
-read again from the chain file of each build.
+.. include:: scan_chains.inc
 
 Shift procedure:
 
-1. Hold ``scan_en`` high. This selects the scan input of every flop and opens
-   every clock gate through its test enable, and the collars hold every
-   macro's chip enable and write enable low, so shifting leaves the SRAMs
-   untouched.
+1. Hold ``scan_en`` high and ``mbist_mode`` low. ``scan_en`` selects the scan
+   input of every flop and opens every clock gate through its test enable,
+   and the collars hold every macro's chip enable and write enable low, so
+   shifting leaves the SRAMs untouched.
 2. Clock ``clk`` at 100 MHz (10 ns). Scan inputs and outputs are timed at 40%
    of that period from the clock.
-3. Shift for the longest chain's length (511 cycles) to load or unload.
+3. Shift for the longest chain's length (511 cycles in cl2eco2) to load or
+   unload.
 
 Capture uses the functional clock at its functional period with ``scan_en``
-low. The reset ``rst_n`` is synchronous and is a plain input during test, so
-the test pattern controls it. ``mbist_mode`` should be held low during scan.
-The flow does not add lockup latches, because there is one clock and the tree
-balances gated and free branches together. Our shift simulation
-(``make scan-flush``) pushes a pattern through every chain of the placed
-netlist and checks each ``scan_out`` after the chain's length with the
-expected inversion.
+low. ``rst_n`` is synchronous and takes no part in shift, so the pattern
+controls it like any other input. The flow adds no lockup latches, because
+there is one clock and the tree balances gated and free branches together.
+Sign-off times shift at 10 ns with +5,675 ps of setup at SS and the hold of
+every mode, +8.4 ps at FF at worst.
+
+Our shift simulation (``make scan-flush``) pushes a pattern through every
+chain of the netlist and checks each ``scan_out`` after the chain's length
+with the expected inversion. It passes all 16 chains of the cl2eco2 routed
+database.

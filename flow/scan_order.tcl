@@ -52,7 +52,7 @@ proc coe_scan_head_net {port} {
     set net [[[lindex $loads 0] getInst] findITerm Y]
     set net [$net getNet]
   }
-  utl::error FLW 971 "No scan input behind [$port getName]."
+  utl::error FLW 981 "No scan input behind [$port getName]."
 }
 
 # The pin that leads from the last flop of a chain to its scan output port:
@@ -75,7 +75,7 @@ proc coe_scan_tail_load {port} {
     set load [$inst findITerm A]
     set net [$load getNet]
   }
-  utl::error FLW 972 "No scan flop ahead of [$port getName]."
+  utl::error FLW 982 "No scan flop ahead of [$port getName]."
 }
 
 # Buffers left driving nothing after the restitch go, and so do their input
@@ -117,7 +117,7 @@ proc coe_scan_order {chain_count chain_file} {
     }
     set value [get_property $pin arrival_max_rise]
     if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
-      utl::error FLW 973 "No clock arrival at [get_full_name $pin]."
+      utl::error FLW 983 "No clock arrival at [get_full_name $pin]."
     }
     dict set arrival [$iterm getInst] $value
   }
@@ -128,7 +128,7 @@ proc coe_scan_order {chain_count chain_file} {
       continue
     }
     if {![dict exists $arrival $inst]} {
-      utl::error FLW 974 "Scan flop [$inst getName] has no clock arrival."
+      utl::error FLW 984 "Scan flop [$inst getName] has no clock arrival."
     }
     set leaf [[$inst findITerm CLK] getNet]
     dict lappend leaves $leaf [concat $inst [coe_scan_xy [$inst findITerm CLK]] [dict get $arrival $inst]]
@@ -302,11 +302,11 @@ proc coe_scan_order {chain_count chain_file} {
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  utl::info FLW 975 [format "Scan order: %d flops on %d leaves in %d chains of %d to %d, %d SI pins open, %d buffers removed." \
+  utl::info FLW 985 [format "Scan order: %d flops on %d leaves in %d chains of %d to %d, %d SI pins open, %d buffers removed." \
     $flop_count [dict size $leaves] $chain_count $shortest $longest $open_inputs $removed]
-  utl::info FLW 976 [format "Scan hops: %d within a leaf, %d between leaves of one branch, %d others; latest launch minus capture at least %.1f ps; %.0f um between flops." \
+  utl::info FLW 986 [format "Scan hops: %d within a leaf, %d between leaves of one branch, %d others; latest launch minus capture at least %.1f ps; %.0f um between flops." \
     [dict get $hops same_leaf] [dict get $hops same_branch] [dict get $hops other] $worst_skew $wire]
   if {$open_inputs > 0 || $longest > 1.05 * $shortest} {
-    utl::error FLW 977 "Scan chains are incomplete or unbalanced."
+    utl::error FLW 987 "Scan chains are incomplete or unbalanced."
   }
 }

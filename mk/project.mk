@@ -18,9 +18,9 @@ check-floorplan: $(PLACED_ODB)
 	CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_ODB=$(SYNTH_ODB) CHECK_CONFIG=flow/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The checker must reject a database with a turned macro, a pin on the wrong
-# edge and a moved die, and settings with another outline; this target passes
-# only if it does.
+# The checker must reject a database with a turned macro, a pin moved off its
+# place in the pin order file and onto the wrong edge, and a moved die, and
+# settings with another outline; this target passes only if it does.
 check-floorplan-fault: $(PLACED_ODB)
 	CHECK_ODB=$(PLACED_ODB) openroad -exit -no_init tests/cases/damage_floorplan.tcl
 	! CHECK_ODB=build/checks/damaged.odb CHECK_CONFIG=tests/cases/bad_config.mk \
@@ -30,6 +30,7 @@ check-floorplan-fault: $(PLACED_ODB)
 	grep -q "FAIL  layers/max_routing" build/checks/damaged.log
 	grep -q "FAIL  outline/die" build/checks/damaged.log
 	grep -q "FAIL  outline/settings" build/checks/damaged.log
+	grep -q "FAIL  pins/order" build/checks/damaged.log
 
 # Insertion delay and skew of the built tree in every mode, at SS.
 CTS_ODB ?= build/flow/results/asap7/coe_array/$(or $(FLOW_VARIANT),base)/4_cts.odb

@@ -298,6 +298,65 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$wrong_side == 0}] pins/side "$wrong_side signal pins off their edge"
 verdict [expr {$wrong_layer == 0}] pins/layer "$wrong_layer pins on a wrong layer (signals up to $top_signal_layer, supplies on $supply_pin_layer)"
 
+# PIN ORDER
+# Every signal port sits where the team's pin order file puts it: same layer,
+# pin centre to the database unit.
+set pin_file [file normalize [file join [file dirname [file normalize [info script]]] .. flow pin_order.csv]]
+if {[info exists ::env(CHECK_PIN_ORDER)]} {
+  set pin_file $::env(CHECK_PIN_ORDER)
+}
+set order_rows [dict create]
+set order_text ""
+if {[catch {open $pin_file r} channel]} {
+  set order_text "cannot read $pin_file"
+} else {
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields port interface direction edge layer order x y
+    if {[llength $fields] != 8 || ![string is double -strict $x] || ![string is double -strict $y]} {
+      set order_text "unparsed line '$line'"
+      break
+    }
+    dict set order_rows $port [list $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $channel
+}
+set order_compared 0
+set order_off {}
+if {$order_text eq ""} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $order_rows $name]} {
+      lappend order_off "$name not in the file"
+      continue
+    }
+    lassign [dict get $order_rows $name] layer x y
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$box getTechLayer] getName] ne $layer || abs($cx - $x) > 1 || abs($cy - $y) > 1} {
+      lappend order_off [format "%s at %s (%.3f, %.3f), file %s (%.3f, %.3f)" $name \
+        [[$box getTechLayer] getName] [um $cx] [um $cy] $layer [um $x] [um $y]]
+    }
+    incr order_compared
+    dict unset order_rows $name
+  }
+  foreach name [dict keys $order_rows] {
+    lappend order_off "$name not in the database"
+  }
+  foreach line [lrange $order_off 0 4] {
+    puts "INFO  pins  $line"
+  }
+  set order_text "$order_compared ports compared with $pin_file, [llength $order_off] off"
+}
+verdict [expr {$order_compared > 0 && [llength $order_off] == 0}] pins/order $order_text
+
 # ROUTING LAYERS
 set max_layer ""
 if {[file exists $config]} {
