@@ -3,11 +3,13 @@
 set limit_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 350}]
 set limit_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 80}]
 set project [file normalize [file join [file dirname [info script]] ..]]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 
 # DRIVER
 if {![info exists ::env(CLOCK_MODE)]} {
   set failed 0
-  puts [format "%-6s %9s %9s %9s %6s" mode "min ps" "max ps" "skew ps" sinks]
+  puts "corner $corner"
+  puts [format "%-6s %9s %9s %9s %6s %9s" mode "min ps" "max ps" "skew ps" sinks "mean ps"]
   foreach mode {func mbist shift} {
     set ::env(CLOCK_MODE) $mode
     if {[catch {exec openroad -exit -no_init -no_splash [info script] 2>@1} log]} {
@@ -16,7 +18,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
       set failed 1
       continue
     }
-    if {![regexp -line {^CLOCK (\S+) (\S+) (\S+) (\S+) (\S+)$} $log -> name low high skew count]} {
+    if {![regexp -line {^CLOCK (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $log -> name low high skew count mean]} {
       puts "$mode: no result"
       puts $log
       set failed 1
@@ -27,17 +29,18 @@ if {![info exists ::env(CLOCK_MODE)]} {
       set verdict FAIL
       set failed 1
     }
-    puts [format "%-6s %9.1f %9.1f %9.1f %6d  %s" $mode $low $high $skew $count $verdict]
+    puts [format "%-6s %9.1f %9.1f %9.1f %6d %9.1f  %s" $mode $low $high $skew $count $mean $verdict]
   }
   puts "limits: insertion $limit_insertion ps, skew $limit_skew ps"
   exit $failed
 }
 
-# SLOW CORNER
+# ONE CORNER
+# SS by default; CLOCK_CORNER=FF gives the fast corner's insertion.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {AO INVBUF OA SIMPLE SEQ} {
   foreach vt {LVT RVT SLVT} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
+    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
       read_liberty $file
     }
   }
@@ -92,6 +95,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"]
 set low 1e9
 set high -1e9
+set total 0.0
 set count 0
 set missing {}
 foreach pin $sinks {
@@ -102,10 +106,12 @@ foreach pin $sinks {
   }
   set low [expr {min($low, $arrival)}]
   set high [expr {max($high, $arrival)}]
+  set total [expr {$total + $arrival}]
   incr count
 }
 if {[llength $missing] > 0} {
   puts "[llength $missing] sinks see no clock, first [lindex $missing 0]"
   set count 0
 }
-puts [format "CLOCK %s %.1f %.1f %.1f %d" $::env(CLOCK_MODE) $low $high [expr {$high - $low}] $count]
+puts [format "CLOCK %s %.1f %.1f %.1f %d %.1f" $::env(CLOCK_MODE) $low $high [expr {$high - $low}] $count \
+  [expr {$total / max($count, 1)}]]
