@@ -291,7 +291,13 @@ proc coe_scan_order {chain_count chain_file} {
     }
   }
   close $stream
-  set removed [coe_scan_prune [lsort -unique $loose]]
+  # Nets in the order met, once each. Sorting the handles would order them by
+  # address and make the database differ from run to run.
+  set once [dict create]
+  foreach net $loose {
+    dict set once [$net getName] $net
+  }
+  set removed [coe_scan_prune [dict values $once]]
 
   # CHECK
   set open_inputs 0
