@@ -78,3 +78,4 @@ pictures:
 	done
 
 include mk/project.mk
+include mk/handoff.mk
