@@ -8,8 +8,10 @@ SYNTH_ODB      := build/flow/results/asap7/coe_array/base/1_synth.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# MUTANT_JOBS limits the cores of the mutants run; empty leaves sign-off's own.
+MUTANT_JOBS ?=
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) $(if $(MUTANT_JOBS),-j $(MUTANT_JOBS)) --only lock,design,bench,mutants --out build/signoff/mutants
 
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
@@ -60,7 +62,49 @@ unit-cells:
 
 -include model/model.mk
 
-ci: mutants place early check-floorplan check-floorplan-fault x-check scan-flush counts checks-fault
+# CONTINUOUS INTEGRATION
+# The steps of make ci run side by side, each logged to build/ci/STEP.log and
+# printed whole when it ends. The flow keeps its 8 threads and the mutants run
+# gets 6 of the 15 cores. With -k every step that can run does, and ci fails
+# if any step failed.
+CI_LOG         := build/ci
+CI_JOBS        ?= 8
+CI_MUTANT_JOBS ?= 6
+CI_PLACED      := early check-floorplan check-floorplan-fault scan-flush counts scan-flush-fault counts-fault
+CI_STEPS       := synth place x-check x-check-fault $(CI_PLACED)
+
+ci:
+	rm -rf $(CI_LOG)
+	mkdir -p $(CI_LOG) $(CHECK_WORK)
+	status=0; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k -O ci-mutants $(CI_STEPS:%=ci-%) || status=1; \
+	echo "CI SUMMARY"; cat $(CI_LOG)/summary; exit $$status
+
+# Each step's make is started without MAKEFLAGS, so the flow's own make gets
+# no job server and stays serial, and is given the command line's variables
+# again. MAKE is named only through CI_MAKE because -O does not collect the
+# output of a recipe line that names it.
+CI_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory $(MAKEOVERRIDES)
+
+define ci_step
+@start=$$(date +%s); status=0; \
+$(1) > $(CI_LOG)/$(2).log 2>&1 || status=$$?; \
+if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+line="$$verdict  $(2)  $$(( $$(date +%s) - start )) s"; \
+echo "== $$line"; cat $(CI_LOG)/$(2).log; echo "$$line" >> $(CI_LOG)/summary; \
+exit $$status
+endef
+
+.PHONY: ci-mutants $(CI_STEPS:%=ci-%)
+
+ci-mutants:
+	$(call ci_step,$(CI_MAKE) mutants MUTANT_JOBS=$(CI_MUTANT_JOBS),mutants)
+
+$(CI_STEPS:%=ci-%): ci-%:
+	$(call ci_step,$(CI_MAKE) $*,$*)
+
+ci-place ci-x-check: ci-synth
+$(CI_PLACED:%=ci-%): ci-place
 
 # OWN CHECKS
 # X after reset, scan shift flush and cell counts. The fault targets feed each
