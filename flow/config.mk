@@ -95,6 +95,9 @@ export COE_CLOCK_SPLIT_FEED  ?= branch
 # within a clock leaf where it can be (flow/scan_order.tcl); place keeps the
 # order from placement.
 export COE_SCAN_ORDER        ?= leaf
+# Height of the bands (um) in which a chain takes its leaves by clock
+# arrival; it bounds the scan hops between leaves.
+export COE_SCAN_BAND         ?= 12
 export PRE_CTS_TCL            = $(HOOK_DIR)/cts.tcl
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there instead of inside the stock CTS step.

@@ -122,7 +122,7 @@ coe_clock_upsize 45
 # the chain file of the build is rewritten.
 if {$::env(COE_SCAN_ORDER) eq "leaf"} {
   source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
-  coe_scan_order 16 $::env(RESULTS_DIR)/coe_array.scan_chains
+  coe_scan_order 16 $::env(RESULTS_DIR)/coe_array.scan_chains $::env(COE_SCAN_BAND)
   estimate_parasitics -placement
 }
 

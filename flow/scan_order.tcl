@@ -104,7 +104,7 @@ proc coe_scan_prune {nets} {
   return $removed
 }
 
-proc coe_scan_order {chain_count chain_file} {
+proc coe_scan_order {chain_count chain_file band_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -167,18 +167,37 @@ proc coe_scan_order {chain_count chain_file} {
     set first [expr {$chain * $flop_count / $chain_count}]
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
 
-    # Pieces of leaves in the strip, latest mean arrival first.
+    # Pieces of leaves in the strip. The chain runs north through the
+    # pieces west of the strip's middle and back south through the others,
+    # a band of band_um at a time, and inside a band takes the pieces from
+    # the latest mean arrival to the earliest. Ordered by arrival alone, a
+    # hop crossed the whole core (110 um from one SDFHx1 QN in run release,
+    # 380 ps of slew after routing).
     set pieces {}
     foreach item [lrange $sequence $first $last] {
       lassign $item leaf leaf_arrival member
       dict lappend pieces $leaf $member
       dict set piece_arrival $leaf $leaf_arrival
     }
-    set ranked {}
+    set placed {}
     dict for {leaf members} $pieces {
-      lappend ranked [list $leaf [dict get $piece_arrival $leaf]]
+      set sx 0.0
+      set sy 0.0
+      foreach member $members {
+        set sx [expr {$sx + [lindex $member 1]}]
+        set sy [expr {$sy + [lindex $member 2]}]
+      }
+      set count [llength $members]
+      lappend placed [list $leaf [dict get $piece_arrival $leaf] \
+        [expr {$sx / $count}] [expr {int(floor($sy / $count / $dbu / $band_um))}]]
     }
-    set ranked [lsort -real -decreasing -index 1 $ranked]
+    set placed [lsort -real -index 2 $placed]
+    set half [expr {([llength $placed] + 1) / 2}]
+    set west [lsort -integer -increasing -index 3 \
+      [lsort -real -decreasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]]
+    set east [lsort -integer -decreasing -index 3 \
+      [lsort -real -decreasing -index 1 [lrange $placed $half end]]]
+    set ranked [concat $west $east]
 
     # Nearest-neighbour walk inside each piece, from the scan input port.
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -232,6 +251,7 @@ proc coe_scan_order {chain_count chain_file} {
   set hops {same_leaf 0 same_branch 0 other 0}
   set worst_skew 1e9
   set wire 0.0
+  set longest_hop 0.0
   set stream [open $chain_file w]
   puts $stream "# chain <n> <scan in> <scan out> length <flops> inversion <odd|even>"
   puts $stream "# then one line per flop from scan in: <position> <instance> <parity>"
@@ -268,7 +288,9 @@ proc coe_scan_order {chain_count chain_file} {
           }
         }
         set worst_skew [expr {min($worst_skew, $last_value - $value)}]
-        set wire [expr {$wire + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+        set hop [expr {(abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+        set wire [expr {$wire + $hop}]
+        set longest_hop [expr {max($longest_hop, $hop)}]
       }
       set previous $member
     }
@@ -310,8 +332,8 @@ proc coe_scan_order {chain_count chain_file} {
   set longest [tcl::mathfunc::max {*}$lengths]
   utl::info FLW 985 [format "Scan order: %d flops on %d leaves in %d chains of %d to %d, %d SI pins open, %d buffers removed." \
     $flop_count [dict size $leaves] $chain_count $shortest $longest $open_inputs $removed]
-  utl::info FLW 986 [format "Scan hops: %d within a leaf, %d between leaves of one branch, %d others; latest launch minus capture at least %.1f ps; %.0f um between flops." \
-    [dict get $hops same_leaf] [dict get $hops same_branch] [dict get $hops other] $worst_skew $wire]
+  utl::info FLW 986 [format "Scan hops: %d within a leaf, %d between leaves of one branch, %d others; latest launch minus capture at least %.1f ps; %.0f um between flops, longest hop %.1f um." \
+    [dict get $hops same_leaf] [dict get $hops same_branch] [dict get $hops other] $worst_skew $wire $longest_hop]
   if {$open_inputs > 0 || $longest > 1.05 * $shortest} {
     utl::error FLW 987 "Scan chains are incomplete or unbalanced."
   }
