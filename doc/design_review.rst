@@ -4,10 +4,10 @@ Design review
 The plan was reviewed twice before design work. Every row is a fault shown
 with a failing case, and the fix is now part of the specification. Rows R1 to
 R14 come from the first review and S1 to S5 from the second. No target was
-eased. The result column gives the runs made so far. Bench results are from
-the RTL at six lanes, and the gate-level bench from the eight-lane netlist.
-Rows whose cover is a routed or signed-off run read "not yet run" until that
-run is made.
+eased. The result column names the run that covers each row. Bench results
+are from the RTL at six lanes; sign-off also runs the bench on the six-lane
+synthesized and final netlists. Routed figures are from run release, ``make
+signoff`` from a clean clone at 8dcabce, which gave SIGNOFF FAIL on one pin's slew (electrical), every other check passing.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +60,11 @@ run is made.
        ``rst_n`` input budget (300 ps) leaves room for the path to the north
        pins.
      - ``+test=reset``, sign-off timing of the ``rst_n`` paths
-     - Bench passed (six lanes). Trial placement, six lanes: ``rst_n``
-       to ``rsp_valid`` and ``cfg_ready`` -17.7 ps, open. Sign-off not
-       yet run
+     - Bench passed (six lanes). Trial placement: ``rst_n`` to
+       ``rsp_valid`` and ``cfg_ready`` -17.7 ps, closed once the port
+       budgets followed the built tree. Run release: sign-off setup
+       +39.6 ps at SS and hold +32.0 ps at SS, +5.4 ps at
+       FF in every mode, the ``rst_n`` paths included
    * - R5
      - Reset after word 5 of a 17-word WRITE_TASKS. After the sweep the
        loader takes word 6 as a header and acts on task data.
@@ -113,8 +115,11 @@ run is made.
        Run eco (routed, six lanes): 60,726 cells, 8,823 of them hold cells;
        6,977 stand ahead of scan inputs (the estimate was 2,400), and 546
        macro inputs have one ``HB1xp67`` ahead, none a chain. Run cl2eco2
-       (signed off): 60,966 cells, 9,029 of them hold cells, not broken
-       down by endpoint
+       (signed off): 60,966 cells, 9,029 of them hold cells (7,067 at scan
+       inputs). Run release, chains stitched again by clock leaf and a hold
+       margin of 15 ps: 55,543 cells, 3,692 hold cells (1,603 at
+       scan inputs, 252 at macro inputs, 1,837 other). No lane
+       count in range reaches 48,000 (*Plan*, Size)
    * - R10
      - 570 to 700 nets through a 10 um spine against about 420 usable
        horizontal tracks.
@@ -126,7 +131,8 @@ run is made.
        collar, none after; no hot spot in the spine (M6 29% used). Run base:
        33 gcells one track over in the first pass, 31 of them along the west
        edge of lane 0's and lane 3's low task SRAMs, none in the spine; no
-       overflow after (M6 30% used)
+       overflow after (M6 30% used). Run release: no overflow after global
+       route (M6 32% used), 0 router violations
    * - R11
      - Taps along a spine trunk arrive about 94 ps apart at SS (0.44 ps/um
        over 213 um), and a hand-built trunk leaves gated branches
@@ -143,7 +149,9 @@ run is made.
        (117.1 ps at TT on 16 pins, sinks 70 um from their leaf buffer). Run
        cl2eco2 (far-sink buffers, leaf repair after global route, clock ECO),
        routed: 275.4 to 348.7 ps, skew 73.3 ps in every mode, clock-pin slew
-       45.0 ps at TT; sign-off passes
+       45.0 ps at TT; sign-off passes. Run release: 275.9 to
+       348.8 ps, skew 72.9 ps in every mode at SS, clock-pin slew
+       37.4 ps at TT
    * - R12
      - With a two-entry issue queue and registered credits, one lane alone
        fetches two tasks in three cycles, not one a cycle as first claimed.
@@ -234,28 +242,29 @@ runs (``config``, ``waits``,
 ``bench_ev_per_cycle``                   1.000 (goal at least 1.0)
 ``bench_wake_latency_cycles``            8 (goal at most 8)
 ``bench_mbist_cycles``                   2,569 (goal at most 6,000)
-Coverage, six lanes                      99.1% of lines, 96.4% of branches
+Coverage, six lanes                      99.1% of lines, 96.5% of branches (run release)
 Mutants, six lanes                       27 of 30 caught over all modules,
                                          18 of 20 in control logic
-Bench on the synthesized netlist,        passed
-eight lanes
+Bench on the synthesized and final      passed (sign-off's gatesim, run
+netlists, six lanes                      release)
 Murphi models (``make model``)           pass
 Murphi bad variants                      all three caught: bypass keyed on
                                          the counter index, no drain rule,
                                          probe before arming
 Trial placement, six lanes               50,838 cells, setup -17.7 ps on
                                          ``rst_n`` paths only, hold +1.8 ps
-X after reset, RTL                       passed after ``rsp_last`` got its
-                                         reset
-Routed run lanes6: global route          no overflow; 0 router violations
-and detailed route
-Routed run lanes6: clock script          skew 73.5 ps, insertion 404.5 ps
-                                         (open)
-Routed run lanes6: sign-off timing       setup +36.2 ps, hold -4.65 ps at FF
-                                         on one scan path (open)
-Routed run lanes6: IR drop               no figure, counter SRAMs were off
-                                         the grid (fixed in the grid script,
-                                         not yet rebuilt)
+X after reset, RTL and final netlist     passed (run release, ``make
+                                         x-check``)
+Run release: global and detailed route   no overflow; 0 router violations
+Run release: clock script                275.9 to 348.8 ps, skew
+                                         72.9 ps in every mode
+Run release: sign-off timing             setup +39.6 ps, hold
+                                         +5.4 ps at FF, in func,
+                                         mbist and shift
+Run release: IR drop                     2.33% on VDD, 2.40% on VSS (16.8 mV) (estimate)
+Run release: sign-off                    SIGNOFF FAIL on one pin's slew (electrical), every other check passing
 =======================================  =====================================
 
-The gate-level bench has run on the eight-lane synthesized netlist only.
+Before the lane count was set, the gate-level bench also ran on the
+eight-lane synthesized netlist. The lanes6 runs and their open items are
+recorded in runs/.

@@ -495,9 +495,37 @@ Hold cells at the macro inputs, scan-shift hold cells, the clock tree and
 timing repair come on top of the placed count. With them we project about
 70,000 placed cells at eight lanes, 63,000 at seven and 56,000 at six.
 ``NUM_LANES`` is set within 6 to 10 to bring the projected placed count
-nearest 48,000, which gives six lanes and 2 x 6 + 4 = 16 macros. No count in
-the allowed range reaches 48,000. Logic is neither added nor cut to reach a
-size.
+nearest 48,000, which gives six lanes and 2 x 6 + 4 = 16 macros. Logic is
+neither added nor cut to reach a size.
+
+The requirement sizes the block at about 48,000 standard cells and 20 SRAM
+macros, the planned eight lanes. The locked ``cells`` figure is the ceiling
+of sign-off's size check on the synthesized netlist, which it meets (run
+release: 52,115 synthesized cells). The signed-off layout (run
+release) places 55,543 standard cells:
+
+=============================  ========
+Placed standard cells          Count
+=============================  ========
+Logic gates                    35,327
+Flops                          8,167
+Buffers                        3,978
+Inverters                      3,605
+Clock gates                    32
+Clock tree buffers             704
+Hold cells at scan inputs      1,603
+Hold cells at macro inputs     252
+Other hold cells               1,837
+Tie cells                      38
+Total                          55,543
+=============================  ========
+
+No lane count from 6 to 10 reaches 48,000. Six is the fewest the rule
+allows, and at six lanes the logic, flops, buffers and inverters alone come
+to 51,077 cells before any clock tree or hold cell. Each further lane adds
+about 7,700 cells (a lane with its matcher and collars in the hierarchical
+count above) and two macros, so seven lanes would project to about 63,000
+and eight to about 70,000.
 
 ===============================  ========================================
 Trial placement, six lanes       Value

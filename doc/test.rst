@@ -106,7 +106,11 @@ Scan
 
 Every flop is an ``SDFHx*`` scan flop. The flops are stitched into 16
 chains, from ``scan_in[k]`` to ``scan_out[k]``, with their ports on the
-south edge. The flow writes the chain lengths and the flop order of each
+south edge. They are first stitched by position after placement, and again
+once the clock tree is built: each chain then takes a strip of the core,
+and its flops follow one another leaf by leaf, from the latest clock arrival
+to the earliest, so that nearly every hop stays on one clock leaf and needs
+no hold cell. The flow writes the chain lengths and the flop order of each
 build to ``coe_array.scan_chains`` in its results folder, and that file is
 part of the hand-off. The order changes with every build, so the pattern
 generator must read it from the build that is delivered.

@@ -35,6 +35,17 @@ cl2eco                  ba6ecfc     GDS          +38.0     0.0        +8.4      
 cl2eco2                 105151c     GDS          +37.7     0.0        +8.4      0         0      18,053
 signoff-clean           ba6ecfc     GDS          +38.0     0.0        +8.4      0         0      18,053
 signoff-eco-clean       6f28be5     GDS          +37.7     0.0        +8.4      0         0      18,053
+cts-so1                 fcf0e17     clock tree   +21.7     0.0        +11.9     not run   n/a    17,476
+grt-so1                 fcf0e17     global rt.   +16.9     0.0        +6.7      0         n/a    17,721
+cts-so2                 fcf0e17*    clock tree   +19.0     0.0        +15.7     not run   n/a    17,476
+grt-so2                 fcf0e17*    global rt.   +11.6     0.0        +18.2     0         n/a    17,896
+cts-so3                 fcf0e17*    clock tree   +21.7     0.0        +11.0     not run   n/a    17,476
+grt-so3                 fcf0e17*    global rt.   +21.5     0.0        +6.6      0         n/a    17,897
+signoff-clean-so        fcf0e17     routing      n/a       n/a        n/a       0         n/a    n/a
+ci-clean-clone-4        21158a2*    placement    not read  not read   not read  not run   n/a    not read
+release                 8dcabce     GDS          +39.6     0.0        +5.4      0         0      17,724
+cts-so4                 0c77df9     clock tree   +21.7     0.0        +14.0     not run   n/a    17,476
+grt-so4                 0c77df9     global rt.   +17.2     0.0        +6.6      0         n/a    17,734
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -78,6 +89,22 @@ at 365.4 ps, both closed at 105151c. ``signoff-eco-clean`` is ``make
 signoff-eco`` in that clone fast-forwarded to 6f28be5, on its own routed
 database: ``SIGNOFF PASS`` and all our checks, the figures of ``cl2eco2``.
 
+The ``so`` rows start from ``base``'s placement (see :doc:`scan-order`):
+``so1`` is the flow of fcf0e17, chains stitched again by clock leaf with a
+hold margin of 15 ps; ``so2`` keeps the 20 ps margin and ``so3`` the order
+from placement (both at four threads, stopped at global route).
+``signoff-clean-so`` is ``make signoff`` from a fresh clone at fcf0e17: it
+matched ``so1``'s figures at the tree and at global route but not its
+database bytes, because the scan order pruned nets in an order that
+followed their addresses (fixed in d0a371f), and it was stopped in detailed
+routing. ``ci-clean-clone-4`` is ``.ci/run`` with the steps side by side in a
+fresh clone at 21158a2 with that change applied: 21.5 minutes, against 27.9
+for the same steps one after another. ``release`` is ``make signoff`` from a
+fresh clone of 8dcabce (see :doc:`release`): ``SIGNOFF FAIL`` on one
+pin's slew, a scan hop across the core, which 0c77df9 bounds; ``so4`` is
+that flow from ``base``'s placement.
+
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
-:doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`.
+:doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`,
+:doc:`scan-order`, :doc:`release`.

@@ -37,7 +37,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into 16 chains after placement"
+reason = "scan flops are swapped in after the floorplan, stitched into 16 chains after placement and stitched again by clock leaf after the clock tree"
 
 # PORT BUDGETS OF OUR OWN
 # rst_n reaches every ready and valid output through one AND gate, the north
