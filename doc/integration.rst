@@ -4,9 +4,10 @@ Integration
 ``coe_array`` goes into the adapter as a hard macro of 252.72 x 126.36 um in
 ASAP7. It has one clock, ``clk``, at 800 MHz, 370 signal pins on the west,
 north and south edges and its supply pins on M9. The east edge has no pins.
-The figures in these notes are from run cl2eco2, the signed-off build, unless
-a table names another source. They will be taken again from the next clean
-build.
+The figures in these notes are from run release, the clean build of release
+1.0 (commit 8dcabce), unless a table names another source. That build is not
+signed off: sign-off failed on the slew of one scan input, inside the block
+(runs/release.rst), and passed every other check.
 
 Figures that involve the SRAM macros (their timing, power and the IR drop)
 are estimates, because the platform's ``fakeram_256x64`` and
@@ -77,14 +78,14 @@ larger load must be timed with the Liberty view. Inside the block sign-off
 uses 40 ps of setup and 10 ps of hold uncertainty and derates of 0.95 and
 1.05 (0.90 and 1.10 on the SRAMs).
 
-At the boundary cl2eco2 has these margins, the same in func and mbist:
+At the boundary run release has these margins, the same in func and mbist:
 
 =========================================  =========  ======  ============================
 Check                                      Slack      Corner  Worst path
 =========================================  =========  ======  ============================
-Input to register, setup                   +37.7 ps   SS      ``cfg_valid`` to the loader
-Input or register to output, setup         +64.0 ps   SS      ``rst_n`` to ``ev1_ready``
-Register to output, hold                   +35.8 ps   FF      to ``scan_out[10]``
+Input to register, setup                   +39.6 ps   SS      ``cfg_valid`` to the loader
+Input or register to output, setup         +64.3 ps   SS      ``rst_n`` to ``ev1_ready``
+Register to output, hold                   +45.2 ps   FF      to ``scan_out[4]``
 =========================================  =========  ======  ============================
 
 Pin order
@@ -130,32 +131,33 @@ where the adapter's clock spine ends. There is one clock tree, with 32 clock
 gates balanced together with the free registers. The block has no generated
 clock and no clock output.
 
-.. table:: Clock tree of run cl2eco2, from the ``clk`` pin
+.. table:: Clock tree of run release, from the ``clk`` pin
 
    ======  ==================  ========  ========  =======  ====================
    Corner  Modes               Min (ps)  Max (ps)  Skew     Mean arrival, budget
                                                    (ps)     reference (ps)
    ======  ==================  ========  ========  =======  ====================
-   SS      func, mbist, shift  275.4     348.7     73.3     296.4
-   TT      func, mbist, shift  not run   not run   not run  228.2
-   FF      func, mbist, shift  178.0     241.0     63.1     190.8
+   SS      func, mbist, shift  275.9     348.8     72.9     294.2
+   TT      func, mbist, shift  not run   not run   not run  226.2
+   FF      func, mbist, shift  175.7     235.1     59.5     189.0
    ======  ==================  ========  ========  =======  ====================
 
 Minimum and maximum are the late arrival at all 8,187 register and macro
 clock pins, on the routed database with its final SPEF and sign-off's late
 derate of 1.05, from our clock report (``make clock-report``) at SS and the
-same measure with the FF Liberty files at FF. The mean arrival is sign-off's
+same report with ``CLOCK_CORNER=FF`` at FF. The mean arrival is sign-off's
 figure, the midpoint of early and late arrival averaged over the registers.
-The 478 port registers lie within 25.8 ps (SS) and 31.5 ps (FF) of it.
+The 478 port registers lie within 35.2 ps (SS), 29.1 ps (TT) and 28.0 ps
+(FF) of it.
 
 The adapter balances its own registers at these ports against the mean
-arrival, 296.4 ps at SS and 190.8 ps at FF after the edge at the ``clk`` pin.
+arrival, 294.2 ps at SS and 189.0 ps at FF after the edge at the ``clk`` pin.
 An adapter clock later than that comes out of the input budgets and the
 hold margin at the outputs, and an earlier one comes out of the output
 budgets and the hold margin at the inputs. In the Liberty views the arcs start at the ``clk`` pin, so the
 insertion delay is inside them.
 
-Clock-pin slew in cl2eco2 is 45.0 ps at worst at TT.
+Clock-pin slew in run release is 37.4 ps at worst at TT.
 
 Reset
 -----
@@ -197,14 +199,14 @@ M5 and M6 straps of their own, and each counter SRAM has its own M7 pair.
 The layers and widths are derived in *Floorplan*, section Power grid.
 
 Power is sign-off's, at TT (0.70 V, 25 C), with the activity of
-``+test=workload`` (8,131.9 ns, 632.8 nJ). The activity comes from a
+``+test=workload`` (8,131.9 ns, 632.5 nJ). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 =====  ===================  =======================================
 Mode   Power                Of which
 =====  ===================  =======================================
 func   77.8 mW (estimate)   SRAM macros 68.8 mW (estimate), clock
-                            4.1 mW, registers 3.7 mW, logic 1.2 mW
+                            4.1 mW, registers 3.7 mW, logic 1.1 mW
 mbist  not measured
 shift  not measured
 =====  ===================  =======================================
@@ -238,31 +240,50 @@ is delivered in the scan chain file.
 Views
 -----
 
-The hand-off views are built by ``make handoff``.
+The hand-off views are built by ``make handoff`` from the final database
+into ``build/handoff/``, with a manifest that names the source of each and
+the SHA-256 of the database. None is committed.
 
 =============================  ============  ==========================================
 View                           Corner        Rests on
 =============================  ============  ==========================================
-GDS                            none          the routed database, with the SRAMs as
+``coe_array.gds``              none          the routed database, with the SRAMs as
                                              empty cells because the abstract models
                                              have no layout
-Netlist without supply pins    none          the final netlist, which sign-off proved
+``coe_array.v``                none          the final netlist, which sign-off proved
                                              equal to the synthesized netlist and the
                                              RTL
-Netlist with supply pins       none          the same netlist with VDD and VSS
-                                             connected, for LVS
-LEF abstract                   none          the routed database, with the pins of the
-                                             pin order file and the M9 supply pins
-Liberty                        SS, FF        the routed block and its parasitics, and
-                                             for paths through the SRAMs their
+``coe_array.pg.v``             none          the same cells with VDD and VSS
+                                             connected; taps, fill and decap cells are
+                                             not in it
+``coe_array.lef``              none          the routed database: signal pins as the
+                                             pin order file places them, VDD and VSS on
+                                             every M8 and M9 strap, M1 to M7 obstructed
+                                             but for the pins
+``coe_array_ss.lib``           SS, setup     the routed block and its parasitics, and
+``coe_array_ff.lib``           FF, hold      for paths through the SRAMs their
                                              typical-only views (estimate)
-SPEF                           slow, fast    the platform's extraction rules on the
-                                             routed database
-SDC, one for each mode         func, mbist,  the mode constraint files with their
-                               shift         budgets and case analysis
-Scan chain file                none          the chain stitch of the build
+``coe_array_slow.spef``,       slow, fast    the platform's one set of extraction
+``coe_array_fast.spef``                      rules, so the two files are the same
+                                             extraction
+``coe_array_func.sdc``,        func, mbist,  the mode constraint files with their
+``_mbist.sdc``, ``_shift.sdc``  shift        budgets and case analysis
+``coe_array.scan_chains``      none          the chain stitch of the build
 =============================  ============  ==========================================
 
+Each Liberty model is written in a session with only its corner loaded and
+from constraints without ``set_driving_cell``, so the clock port's driver is
+not counted into the arcs. Its arcs carry no derate (the top applies its
+own), and its clock-to-output tables are shifted so that at the 4 fF of the
+constraints they give the flat block's latest (SS) or earliest (FF)
+arrival, because the tool's own arcs left out the port wire. ``make
+handoff`` then times every port through each model against the flat block at
+the same corner and fails beyond 5 ps; on run release the two agreed within
+0.001 ps except the ``rst_n`` arc at FF (2.7 ps). The mode SDC files measure
+the port budgets from the block's mean clock arrival through a procedure of
+the sign-off tool (``/opt/signoff/sdc.tcl``), so reading them elsewhere
+needs that file or the budgets restated against the clock pin.
+
 SS is 0.63 V at 100 C and FF 0.77 V at 0 C. The SRAMs' typical view is read
-at both, with the wider SRAM derate. Sign-off of cl2eco2 read the same
-wire capacitance, 104.6 pF, at SS, TT and FF.
+at both, with the wider SRAM derate. Sign-off of run release read the same
+wire capacitance, 100.8 pF, at SS, TT and FF.

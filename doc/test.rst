@@ -4,7 +4,7 @@ Test integration
 The array has two test features for the adapter's test plan: a memory BIST
 that checks all 16 SRAM macros at speed, and full scan in 16 chains. Both use
 the functional clock ``clk`` and need no other clock or supply. The figures
-below are from run cl2eco2, the signed-off build.
+below are from run release, the clean build of release 1.0.
 
 MBIST
 -----
@@ -41,7 +41,7 @@ add the other 9. The 128-word counter SRAMs take the same sequence and act
 only on addresses 0 to 127, writing through their write port and reading
 through their read port.
 
-The cycle count is the same on the RTL and on both netlists of cl2eco2. The
+The cycle count is the same on the RTL and on both netlists of run release. The
 gate-level runs are sign-off's, without cell delays, and start from four
 register states (three random seeds and all ones). Every MBIST result rests
 on our behavioural SRAM models.
@@ -118,7 +118,7 @@ generator must read it from the build that is delivered.
 The SDFH flop has only a QN output, so every flop inverts the shifted data.
 A chain of odd length gives ``scan_out`` inverted against ``scan_in``, one of
 even length gives it true. The table below is printed from the chain file of
-cl2eco2. Head and tail name the flop next to ``scan_in[k]`` and the flop
+run release. Head and tail name the flop next to ``scan_in[k]`` and the flop
 that drives ``scan_out[k]``.
 
 .. include:: scan_chains.inc
@@ -131,17 +131,17 @@ Shift procedure:
    shifting leaves the SRAMs untouched.
 2. Clock ``clk`` at 100 MHz (10 ns). Scan inputs and outputs are timed at 40%
    of that period from the clock.
-3. Shift for the longest chain's length (511 cycles in cl2eco2) to load or
+3. Shift for the longest chain's length (511 cycles in run release) to load or
    unload.
 
 Capture uses the functional clock at its functional period with ``scan_en``
 low. ``rst_n`` is synchronous and takes no part in shift, so the pattern
 controls it like any other input. The flow adds no lockup latches, because
 there is one clock and the tree balances gated and free branches together.
-Sign-off times shift at 10 ns with +5,675 ps of setup at SS and the hold of
-every mode, +8.4 ps at FF at worst.
+Sign-off times shift at 10 ns with +5,626.6 ps of setup at SS and the hold of
+every mode, +5.4 ps at FF at worst (the head of chain 0).
 
 Our shift simulation (``make scan-flush``) pushes a pattern through every
 chain of the netlist and checks each ``scan_out`` after the chain's length
-with the expected inversion. It passes all 16 chains of the cl2eco2 routed
-database.
+with the expected inversion. It passes all 16 chains of the routed
+database of run release.
