@@ -245,7 +245,7 @@ runs (``config``, ``waits``,
 Coverage, six lanes                      99.1% of lines, 96.5% of branches (run release)
 Mutants, six lanes                       27 of 30 caught over all modules,
                                          18 of 20 in control logic
-Bench on the synthesized and final      passed (sign-off's gatesim, run
+Bench on the synthesized and final       passed (sign-off's gatesim, run
 netlists, six lanes                      release)
 Murphi models (``make model``)           pass
 Murphi bad variants                      all three caught: bypass keyed on

@@ -10,3 +10,4 @@ coe_array
    interface
    integration
    design_review
+   release

@@ -266,8 +266,8 @@ View                           Corner        Rests on
 ``coe_array_slow.spef``,       slow, fast    the platform's one set of extraction
 ``coe_array_fast.spef``                      rules, so the two files are the same
                                              extraction
-``coe_array_func.sdc``,        func, mbist,  the mode constraint files with their
-``_mbist.sdc``, ``_shift.sdc``  shift        budgets and case analysis
+``coe_array_<mode>.sdc``       func, mbist,  the mode constraint files with their
+                               shift         budgets and case analysis
 ``coe_array.scan_chains``      none          the chain stitch of the build
 =============================  ============  ==========================================
 
