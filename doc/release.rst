@@ -74,5 +74,6 @@ Known limits
   fitted at the 4 fF load of the constraints (*Integration*, Views).
 - The mode constraint files set the port budgets through a procedure of the
   sign-off tool (``/opt/signoff/sdc.tcl``).
-- The leaf repair after global route comes after the last hold repair of
-  the flow, so the hold margin at FF rests on the ECO (+5.4 ps).
+- Hold at FF is +5.4 ps, on the head of chain 0: the scan order puts a
+  strip's latest leaf first, 57 ps after the flop that the scan input
+  budget counts from, and the ECO had no cell left to swap on that path.
