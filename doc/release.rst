@@ -55,8 +55,8 @@ Known limits
 ------------
 
 - Sign-off fails on the slew of one scan input (signoff/pending). 0c77df9
-  bounds the scan hops that caused it and has not yet been through a clean
-  build.
+  bounds the scan hops that caused it; a routed trial of it reads 287.9 ps
+  at worst, but it has not yet been through a clean build.
 - Clock insertion meets 350 ps by 1.2 ps (348.8 ps at SS).
 - The clock tree is the stock tree builder's, with our own steps for the
   SRAM clock pins, root padding, far sinks, leaf slew and an SLVT clock ECO.

@@ -46,6 +46,7 @@ ci-clean-clone-4        21158a2*    placement    not read  not read   not read  
 release                 8dcabce     GDS          +39.6     0.0        +5.4      0         0      17,724
 cts-so4                 0c77df9     clock tree   +21.7     0.0        +14.0     not run   n/a    17,476
 grt-so4                 0c77df9     global rt.   +17.2     0.0        +6.6      0         n/a    17,734
+so4eco                  0c77df9     GDS          +21.9     0.0        +7.9      0         0      n/a
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -102,7 +103,10 @@ fresh clone at 21158a2 with that change applied: 21.5 minutes, against 27.9
 for the same steps one after another. ``release`` is ``make signoff`` from a
 fresh clone of 8dcabce (see :doc:`release`): ``SIGNOFF FAIL`` on one
 pin's slew, a scan hop across the core, which 0c77df9 bounds; ``so4`` is
-that flow from ``base``'s placement.
+that flow from ``base``'s placement, routed in the working tree and given
+the ECO as ``so4eco``; its row is sign-off's parasitics, slack, clocks and
+electrical checks alone, which pass but for the pending row of the release
+build.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,

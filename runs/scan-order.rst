@@ -125,3 +125,37 @@ The scan wire is 29% shorter (28,586 um in so1) and the longest hop 76.4 um,
 inside one leaf of lanes[0]'s issue queue. The hops between bands are not
 ordered by arrival, which costs 340 hold cells against so1 at global route
 (4,032), still 4,997 fewer than cl2.
+
+so4 was then routed in the working tree (70.9 minutes, 0 router violations)
+and given the ECO (``make eco ECO_FROM=so4 ECO_VARIANT=so4eco``) and the
+final stage. Its ECO found no pin over the slew limit before or after its
+swaps, and moved four clock cells of lanes[0]'s issue queue to SLVT (the far
+sinks read 354.5 ps before it). Sign-off's parasitics, slack, clocks and
+electrical checks alone on so4eco (``--only``, not a clean build, and no
+other check run)::
+
+  PASS  slack        54 of 54 items passed
+  PASS  clocks       15 of 15 items passed
+  FAIL  electrical   19 of 20 items passed
+          fail pending/slew/*/SS: nothing fails under the pending row
+               coe_array:electrical:slew/*/SS: remove the row
+
+=========================  ==================  ==================
+Routed, after the ECO      release (8dcabce)   so4eco (0c77df9)
+=========================  ==================  ==================
+Slew at SS, worst          331.4 ps, 1 over    287.9 ps, 0 over
+Setup at SS                +39.6 ps            +21.9 ps
+Hold at SS, at FF          +32.0 ps, +5.4 ps   +21.2 ps, +7.9 ps
+Shift setup at SS          +5,626.6 ps         +5,674.0 ps
+Clock-pin slew at TT       37.4 ps             35.5 ps
+Clock at SS (our report)   275.9 to 348.8 ps   279.3 to 344.1 ps
+Clock skew at SS           72.9 ps             64.8 ps
+=========================  ==================  ==================
+
+The band order closes the slew miss on this trial. The one failing item is
+the pending row itself, which names the miss of the release build. The row
+stays until a clean build at 0c77df9 or later passes. The clock figure of
+so4eco is from our report on its routed database with the ECO's extraction.
+Setup is 17.7 ps lower than in the release build, on the same ``cfg_valid``
+input path, and was not looked into.
+

@@ -31,9 +31,11 @@ The slew miss is the one row of [signoff/pending](signoff/pending). Its
 cause is the new scan order of 8dcabce, which took a strip's clock leaves by
 arrival alone and so let one hop cross the core. Commit 0c77df9 on main
 bounds the hops (bands of 12 um, longest hop 76.4 um on the same placement),
-and has been taken through the tree and global route but not yet through a
+and its trial from the same placement, routed in the working tree (so4eco),
+reads 287.9 ps at worst with no pin over the limit and passes sign-off's
+slack, clocks and electrical checks run alone. It has not been through a
 clean build, so the block stays not signed off until `make signoff` passes
-at that commit. What else is open or weak is listed in the release note:
+at that commit or later. What else is open or weak is listed in the release note:
 the clock tree is the stock tree builder's with our own steps rather than
 the plan's trunk and H-tree, clock insertion meets 350 ps by 1.2 ps, the
 block places 55,543 standard cells against the requirement's estimate of
