@@ -47,6 +47,8 @@ release                 8dcabce     GDS          +39.6     0.0        +5.4      
 cts-so4                 0c77df9     clock tree   +21.7     0.0        +14.0     not run   n/a    17,476
 grt-so4                 0c77df9     global rt.   +17.2     0.0        +6.6      0         n/a    17,734
 so4eco                  0c77df9     GDS          +21.9     0.0        +7.9      0         0      n/a
+ci-clean-clone-5        6ae1059     placement    not read  not read   not read  not run   n/a    not read
+release2                6ae1059     GDS          +21.9     0.0        +7.9      0         0      17,736
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -106,9 +108,14 @@ pin's slew, a scan hop across the core, which 0c77df9 bounds; ``so4`` is
 that flow from ``base``'s placement, routed in the working tree and given
 the ECO as ``so4eco``; its row is sign-off's parasitics, slack, clocks and
 electrical checks alone, which pass but for the pending row of the release
-build.
+build. ``release2`` is ``make signoff`` from a fresh clone of 6ae1059, the
+flow of 0c77df9 without the pending row (see :doc:`release2`): ``SIGNOFF
+PASS`` and all our checks, in 149 minutes, with databases identical to
+``so4`` and ``so4eco``; it is the signed-off build of release 1.0 and
+runs/signoff.csv is its record. ``ci-clean-clone-5`` is ``.ci/run`` in
+another fresh clone of 6ae1059 beside it: every step passed in 18.9 minutes.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
 :doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`,
-:doc:`scan-order`, :doc:`release`.
+:doc:`scan-order`, :doc:`release`, :doc:`release2`.

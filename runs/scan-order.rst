@@ -152,10 +152,46 @@ Clock at SS (our report)   275.9 to 348.8 ps   279.3 to 344.1 ps
 Clock skew at SS           72.9 ps             64.8 ps
 =========================  ==================  ==================
 
-The band order closes the slew miss on this trial. The one failing item is
-the pending row itself, which names the miss of the release build. The row
-stays until a clean build at 0c77df9 or later passes. The clock figure of
-so4eco is from our report on its routed database with the ECO's extraction.
-Setup is 17.7 ps lower than in the release build, on the same ``cfg_valid``
-input path, and was not looked into.
+The band order closes the slew miss on this trial. The one failing item was
+the pending row itself, which named the miss of the release build. The
+clock figure of so4eco is from our report on its routed database with the
+ECO's extraction. Setup is 17.7 ps lower than in the release build, on the
+same ``cfg_valid`` input path: 8.9 ps on one AO21x1 behind a 48-load net
+that routed differently, the rest spread over the path, and the capture
+leaf 4.9 ps earlier (:doc:`release2`).
+
+Clean build of the band order
+-----------------------------
+
+The pending row was removed in 6ae1059 and a fresh clone of that commit
+went through ``make signoff`` (run release2, :doc:`release2`): ``SIGNOFF
+PASS``, every own check passing, with the databases of so4 and so4eco to the
+byte. Before and after the scan order work, on the signed-off builds (run
+cl2eco2, placement order and a 20 ps hold margin; run release2, band order
+and 15 ps), sign-off's figures and ours:
+
+=============================  ======================  ======================
+Routed and signed off          cl2eco2 (105151c)       release2 (6ae1059)
+=============================  ======================  ======================
+Hold cells                     9,029                   4,032
+  at scan inputs               7,067                   1,857
+  at macro inputs              282                     258
+  other                        1,680                   1,917
+Placed cells                   60,966                  55,820
+Cell area                      8,336.8 um2             8,014.3 um2
+Wire length                    571,732 um              547,661 um
+Power on the workload          77.8 mW (estimate)      77.8 mW (estimate)
+Setup at SS                    +37.7 ps                +21.9 ps
+Hold at SS, at FF              +27.1 ps, +8.4 ps       +21.2 ps, +7.9 ps
+Clock at SS (our report)       275.4 to 348.7 ps       279.3 to 344.1 ps
+Clock skew at SS               73.3 ps                 64.8 ps
+Clock at FF (our report)       not run                 176.1 to 234.9 ps
+=============================  ======================  ======================
+
+The hold cell counts of cl2eco2 are those of its global-route database
+(cl2 in the table above), which the ECO changes only by flavour swaps. The
+work takes 4,997 hold cells and 5,146 placed cells out and 322.5 um2 of cell
+area; power on the workload does not move at the shown precision, because
+the SRAM macros take 68.8 of the 77.8 mW. Setup is 15.8 ps lower, on the
+input path above; the clock targets hold, with 5.9 ps left on insertion.
 
