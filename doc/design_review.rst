@@ -6,8 +6,9 @@ with a failing case, and the fix is now part of the specification. Rows R1 to
 R14 come from the first review and S1 to S5 from the second. No target was
 eased. The result column names the run that covers each row. Bench results
 are from the RTL at six lanes; sign-off also runs the bench on the six-lane
-synthesized and final netlists. Routed figures are from run release, ``make
-signoff`` from a clean clone at 8dcabce, which gave SIGNOFF FAIL on one pin's slew (electrical), every other check passing.
+synthesized and final netlists. Routed figures are from run release2, ``make
+signoff`` from a clean clone at 6ae1059, which gave SIGNOFF PASS with every
+check of our own passing.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +63,10 @@ signoff`` from a clean clone at 8dcabce, which gave SIGNOFF FAIL on one pin's sl
      - ``+test=reset``, sign-off timing of the ``rst_n`` paths
      - Bench passed (six lanes). Trial placement: ``rst_n`` to
        ``rsp_valid`` and ``cfg_ready`` -17.7 ps, closed once the port
-       budgets followed the built tree. Run release: sign-off setup
-       +39.6 ps at SS and hold +32.0 ps at SS, +5.4 ps at
-       FF in every mode, the ``rst_n`` paths included
+       budgets followed the built tree. Run release2: sign-off setup
+       +21.9 ps at SS and hold +21.2 ps at SS, +7.9 ps at
+       FF in every mode, the ``rst_n`` paths included (``rst_n`` to
+       ``cfg_ready`` +67.6 ps at SS)
    * - R5
      - Reset after word 5 of a 17-word WRITE_TASKS. After the sweep the
        loader takes word 6 as a header and acts on task data.
@@ -116,9 +118,9 @@ signoff`` from a clean clone at 8dcabce, which gave SIGNOFF FAIL on one pin's sl
        6,977 stand ahead of scan inputs (the estimate was 2,400), and 546
        macro inputs have one ``HB1xp67`` ahead, none a chain. Run cl2eco2
        (signed off): 60,966 cells, 9,029 of them hold cells (7,067 at scan
-       inputs). Run release, chains stitched again by clock leaf and a hold
-       margin of 15 ps: 55,543 cells, 3,692 hold cells (1,603 at
-       scan inputs, 252 at macro inputs, 1,837 other). No lane
+       inputs). Run release2, chains stitched again by clock leaf in bands
+       and a hold margin of 15 ps: 55,820 cells, 4,032 hold cells (1,857 at
+       scan inputs, 258 at macro inputs, 1,917 other). No lane
        count in range reaches 48,000 (*Plan*, Size)
    * - R10
      - 570 to 700 nets through a 10 um spine against about 420 usable
@@ -131,7 +133,7 @@ signoff`` from a clean clone at 8dcabce, which gave SIGNOFF FAIL on one pin's sl
        collar, none after; no hot spot in the spine (M6 29% used). Run base:
        33 gcells one track over in the first pass, 31 of them along the west
        edge of lane 0's and lane 3's low task SRAMs, none in the spine; no
-       overflow after (M6 30% used). Run release: no overflow after global
+       overflow after (M6 30% used). Run release2: no overflow after global
        route (M6 32% used), 0 router violations
    * - R11
      - Taps along a spine trunk arrive about 94 ps apart at SS (0.44 ps/um
@@ -149,9 +151,9 @@ signoff`` from a clean clone at 8dcabce, which gave SIGNOFF FAIL on one pin's sl
        (117.1 ps at TT on 16 pins, sinks 70 um from their leaf buffer). Run
        cl2eco2 (far-sink buffers, leaf repair after global route, clock ECO),
        routed: 275.4 to 348.7 ps, skew 73.3 ps in every mode, clock-pin slew
-       45.0 ps at TT; sign-off passes. Run release: 275.9 to
-       348.8 ps, skew 72.9 ps in every mode at SS, clock-pin slew
-       37.4 ps at TT
+       45.0 ps at TT; sign-off passes. Run release2: 279.3 to
+       344.1 ps, skew 64.8 ps in every mode at SS (354.5 ps before the
+       ECO's four SLVT clock cells), clock-pin slew 35.5 ps at TT
    * - R12
      - With a two-entry issue queue and registered credits, one lane alone
        fetches two tasks in three cycles, not one a cycle as first claimed.
@@ -242,27 +244,27 @@ runs (``config``, ``waits``,
 ``bench_ev_per_cycle``                   1.000 (goal at least 1.0)
 ``bench_wake_latency_cycles``            8 (goal at most 8)
 ``bench_mbist_cycles``                   2,569 (goal at most 6,000)
-Coverage, six lanes                      99.1% of lines, 96.5% of branches (run release)
+Coverage, six lanes                      99.1% of lines, 96.5% of branches (run release2)
 Mutants, six lanes                       27 of 30 caught over all modules,
                                          18 of 20 in control logic
 Bench on the synthesized and final       passed (sign-off's gatesim, run
-netlists, six lanes                      release)
+netlists, six lanes                      release2)
 Murphi models (``make model``)           pass
 Murphi bad variants                      all three caught: bypass keyed on
                                          the counter index, no drain rule,
                                          probe before arming
 Trial placement, six lanes               50,838 cells, setup -17.7 ps on
                                          ``rst_n`` paths only, hold +1.8 ps
-X after reset, RTL and final netlist     passed (run release, ``make
+X after reset, RTL and final netlist     passed (run release2, ``make
                                          x-check``)
-Run release: global and detailed route   no overflow; 0 router violations
-Run release: clock script                275.9 to 348.8 ps, skew
-                                         72.9 ps in every mode
-Run release: sign-off timing             setup +39.6 ps, hold
-                                         +5.4 ps at FF, in func,
+Run release2: global and detailed route  no overflow; 0 router violations
+Run release2: clock script               279.3 to 344.1 ps, skew
+                                         64.8 ps in every mode
+Run release2: sign-off timing            setup +21.9 ps, hold
+                                         +7.9 ps at FF, in func,
                                          mbist and shift
-Run release: IR drop                     2.33% on VDD, 2.40% on VSS (16.8 mV) (estimate)
-Run release: sign-off                    SIGNOFF FAIL on one pin's slew (electrical), every other check passing
+Run release2: IR drop                    2.33% on VDD, 2.40% on VSS (16.8 mV) (estimate)
+Run release2: sign-off                   SIGNOFF PASS, 27 checks passed
 =======================================  =====================================
 
 Before the lane count was set, the gate-level bench also ran on the

@@ -4,10 +4,10 @@ Integration
 ``coe_array`` goes into the adapter as a hard macro of 252.72 x 126.36 um in
 ASAP7. It has one clock, ``clk``, at 800 MHz, 370 signal pins on the west,
 north and south edges and its supply pins on M9. The east edge has no pins.
-The figures in these notes are from run release, the clean build of release
-1.0 (commit 8dcabce), unless a table names another source. That build is not
-signed off: sign-off failed on the slew of one scan input, inside the block
-(runs/release.rst), and passed every other check.
+The figures in these notes are from run release2, the clean build of release
+1.0 (commit 6ae1059), unless a table names another source. That build is
+signed off: SIGNOFF PASS, with every check of the project's own passing
+(runs/release2.rst).
 
 Figures that involve the SRAM macros (their timing, power and the IR drop)
 are estimates, because the platform's ``fakeram_256x64`` and
@@ -78,14 +78,14 @@ larger load must be timed with the Liberty view. Inside the block sign-off
 uses 40 ps of setup and 10 ps of hold uncertainty and derates of 0.95 and
 1.05 (0.90 and 1.10 on the SRAMs).
 
-At the boundary run release has these margins, the same in func and mbist:
+At the boundary run release2 has these margins, the same in func and mbist:
 
 =========================================  =========  ======  ============================
 Check                                      Slack      Corner  Worst path
 =========================================  =========  ======  ============================
-Input to register, setup                   +39.6 ps   SS      ``cfg_valid`` to the loader
-Input or register to output, setup         +64.3 ps   SS      ``rst_n`` to ``ev1_ready``
-Register to output, hold                   +45.2 ps   FF      to ``scan_out[4]``
+Input to register, setup                   +21.9 ps   SS      ``cfg_valid`` to the loader
+Input or register to output, setup         +67.6 ps   SS      ``rst_n`` to ``cfg_ready``
+Register to output, hold                   +40.7 ps   FF      to ``scan_out[11]``
 =========================================  =========  ======  ============================
 
 Pin order
@@ -131,15 +131,15 @@ where the adapter's clock spine ends. There is one clock tree, with 32 clock
 gates balanced together with the free registers. The block has no generated
 clock and no clock output.
 
-.. table:: Clock tree of run release, from the ``clk`` pin
+.. table:: Clock tree of run release2, from the ``clk`` pin
 
    ======  ==================  ========  ========  =======  ====================
    Corner  Modes               Min (ps)  Max (ps)  Skew     Mean arrival, budget
                                                    (ps)     reference (ps)
    ======  ==================  ========  ========  =======  ====================
-   SS      func, mbist, shift  275.9     348.8     72.9     294.2
+   SS      func, mbist, shift  279.3     344.1     64.8     294.2
    TT      func, mbist, shift  not run   not run   not run  226.2
-   FF      func, mbist, shift  175.7     235.1     59.5     189.0
+   FF      func, mbist, shift  176.1     234.9     58.8     189.1
    ======  ==================  ========  ========  =======  ====================
 
 Minimum and maximum are the late arrival at all 8,187 register and macro
@@ -147,17 +147,17 @@ clock pins, on the routed database with its final SPEF and sign-off's late
 derate of 1.05, from our clock report (``make clock-report``) at SS and the
 same report with ``CLOCK_CORNER=FF`` at FF. The mean arrival is sign-off's
 figure, the midpoint of early and late arrival averaged over the registers.
-The 478 port registers lie within 35.2 ps (SS), 29.1 ps (TT) and 28.0 ps
+The 478 port registers lie within 23.6 ps (SS), 25.3 ps (TT) and 26.2 ps
 (FF) of it.
 
 The adapter balances its own registers at these ports against the mean
-arrival, 294.2 ps at SS and 189.0 ps at FF after the edge at the ``clk`` pin.
+arrival, 294.2 ps at SS and 189.1 ps at FF after the edge at the ``clk`` pin.
 An adapter clock later than that comes out of the input budgets and the
 hold margin at the outputs, and an earlier one comes out of the output
 budgets and the hold margin at the inputs. In the Liberty views the arcs start at the ``clk`` pin, so the
 insertion delay is inside them.
 
-Clock-pin slew in run release is 37.4 ps at worst at TT.
+Clock-pin slew in run release2 is 35.5 ps at worst at TT.
 
 Reset
 -----
@@ -278,12 +278,12 @@ own), and its clock-to-output tables are shifted so that at the 4 fF of the
 constraints they give the flat block's latest (SS) or earliest (FF)
 arrival, because the tool's own arcs left out the port wire. ``make
 handoff`` then times every port through each model against the flat block at
-the same corner and fails beyond 5 ps; on run release the two agreed within
-0.001 ps except the ``rst_n`` arc at FF (2.7 ps). The mode SDC files measure
+the same corner and fails beyond 5 ps; on run release2 the two agreed within
+0.001 ps except the ``rst_n`` arc at FF (2.6 ps). The mode SDC files measure
 the port budgets from the block's mean clock arrival through a procedure of
 the sign-off tool (``/opt/signoff/sdc.tcl``), so reading them elsewhere
 needs that file or the budgets restated against the clock pin.
 
 SS is 0.63 V at 100 C and FF 0.77 V at 0 C. The SRAMs' typical view is read
-at both, with the wider SRAM derate. Sign-off of run release read the same
-wire capacitance, 100.8 pF, at SS, TT and FF.
+at both, with the wider SRAM derate. Sign-off of run release2 read the same
+wire capacitance, 98.8 pF, at SS, TT and FF.

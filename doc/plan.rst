@@ -501,28 +501,28 @@ neither added nor cut to reach a size.
 The requirement sizes the block at about 48,000 standard cells and 20 SRAM
 macros, the planned eight lanes. The locked ``cells`` figure is the ceiling
 of sign-off's size check on the synthesized netlist, which it meets (run
-release: 52,115 synthesized cells). The signed-off layout (run
-release) places 55,543 standard cells:
+release2: 52,115 synthesized cells). The signed-off layout (run
+release2) places 55,820 standard cells:
 
 =============================  ========
 Placed standard cells          Count
 =============================  ========
 Logic gates                    35,327
 Flops                          8,167
-Buffers                        3,978
+Buffers                        3,916
 Inverters                      3,605
 Clock gates                    32
-Clock tree buffers             704
-Hold cells at scan inputs      1,603
-Hold cells at macro inputs     252
-Other hold cells               1,837
+Clock tree buffers             703
+Hold cells at scan inputs      1,857
+Hold cells at macro inputs     258
+Other hold cells               1,917
 Tie cells                      38
-Total                          55,543
+Total                          55,820
 =============================  ========
 
 No lane count from 6 to 10 reaches 48,000. Six is the fewest the rule
 allows, and at six lanes the logic, flops, buffers and inverters alone come
-to 51,077 cells before any clock tree or hold cell. Each further lane adds
+to 51,015 cells before any clock tree or hold cell. Each further lane adds
 about 7,700 cells (a lane with its matcher and collars in the hierarchical
 count above) and two macros, so seven lanes would project to about 63,000
 and eight to about 70,000.

@@ -4,7 +4,7 @@ Test integration
 The array has two test features for the adapter's test plan: a memory BIST
 that checks all 16 SRAM macros at speed, and full scan in 16 chains. Both use
 the functional clock ``clk`` and need no other clock or supply. The figures
-below are from run release, the clean build of release 1.0.
+below are from run release2, the clean build of release 1.0 (commit 6ae1059).
 
 MBIST
 -----
@@ -41,7 +41,7 @@ add the other 9. The 128-word counter SRAMs take the same sequence and act
 only on addresses 0 to 127, writing through their write port and reading
 through their read port.
 
-The cycle count is the same on the RTL and on both netlists of run release. The
+The cycle count is the same on the RTL and on both netlists of run release2. The
 gate-level runs are sign-off's, without cell delays, and start from four
 register states (three random seeds and all ones). Every MBIST result rests
 on our behavioural SRAM models.
@@ -107,10 +107,11 @@ Scan
 Every flop is an ``SDFHx*`` scan flop. The flops are stitched into 16
 chains, from ``scan_in[k]`` to ``scan_out[k]``, with their ports on the
 south edge. They are first stitched by position after placement, and again
-once the clock tree is built: each chain then takes a strip of the core,
-and its flops follow one another leaf by leaf, from the latest clock arrival
-to the earliest, so that nearly every hop stays on one clock leaf and needs
-no hold cell. The flow writes the chain lengths and the flop order of each
+once the clock tree is built: each chain then takes a strip of the core
+and goes north through the west half of the strip and back south through
+the east half, 12 um of height at a time, taking the clock leaves of each
+band from the latest clock arrival to the earliest. Nearly every hop stays
+on one clock leaf and needs no hold cell, and no hop crosses the core. The flow writes the chain lengths and the flop order of each
 build to ``coe_array.scan_chains`` in its results folder, and that file is
 part of the hand-off. The order changes with every build, so the pattern
 generator must read it from the build that is delivered.
@@ -118,7 +119,7 @@ generator must read it from the build that is delivered.
 The SDFH flop has only a QN output, so every flop inverts the shifted data.
 A chain of odd length gives ``scan_out`` inverted against ``scan_in``, one of
 even length gives it true. The table below is printed from the chain file of
-run release. Head and tail name the flop next to ``scan_in[k]`` and the flop
+run release2. Head and tail name the flop next to ``scan_in[k]`` and the flop
 that drives ``scan_out[k]``.
 
 .. include:: scan_chains.inc
@@ -131,17 +132,18 @@ Shift procedure:
    shifting leaves the SRAMs untouched.
 2. Clock ``clk`` at 100 MHz (10 ns). Scan inputs and outputs are timed at 40%
    of that period from the clock.
-3. Shift for the longest chain's length (511 cycles in run release) to load or
+3. Shift for the longest chain's length (511 cycles in run release2) to load or
    unload.
 
 Capture uses the functional clock at its functional period with ``scan_en``
 low. ``rst_n`` is synchronous and takes no part in shift, so the pattern
 controls it like any other input. The flow adds no lockup latches, because
 there is one clock and the tree balances gated and free branches together.
-Sign-off times shift at 10 ns with +5,626.6 ps of setup at SS and the hold of
-every mode, +5.4 ps at FF at worst (the head of chain 0).
+Sign-off times shift at 10 ns with +5,674.0 ps of setup at SS and the hold of
+every mode, +7.9 ps at FF at worst (a functional path of lanes[0]'s issue
+queue, the same in every mode).
 
 Our shift simulation (``make scan-flush``) pushes a pattern through every
 chain of the netlist and checks each ``scan_out`` after the chain's length
 with the expected inversion. It passes all 16 chains of the routed
-database of run release.
+database of run release2.

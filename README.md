@@ -10,37 +10,33 @@ engine lanes of eight contexts and 256 tasks each, four two-port counter
 banks, 16 SRAM macros with MBIST collars, full scan in 16 chains and coarse
 clock gating.
 
-![Routed design, release 1.0 (run release)](runs/route-release.png)
+![Routed design, release 1.0 (run release2)](runs/route-release2.png)
 
-Release 1.0 (tag `v1.0`, commit 8dcabce) is not signed off. From a fresh clone
+Release 1.0 (tag `v1.0`, commit 6ae1059) is signed off. From a fresh clone
 of that commit with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record` rebuilt the block from the RTL to GDS, ECO included,
-in 157.7 minutes and gave `SIGNOFF FAIL` on `coe_array`: 26 checks pass,
-six do not apply, and electrical fails on one pin (331.4 ps of slew at SS
-against 320 ps, on a scan input at the end of a 110 um scan hop). Every
-check of ours passed on the final database: clock insertion and skew
-in every mode, scan flush through all 16 chains, counts and SLVT share, X
-after reset with MBIST on the final netlist, and the floorplan and scan
-check. `make handoff` then built the views and its check passed
-(3.5 minutes), and `signoff run signoff/coe_array.toml --release -D
-variant=eco` gave `SIGNOFF FAIL`. The record is
-[runs/release.rst](runs/release.rst), and the release note
-[doc/release.rst](doc/release.rst).
+in 149.1 minutes on eight threads and gave `SIGNOFF PASS coe_array: 27
+passed`, with six checks not applicable (lock in a clone, frozen, antenna,
+rebuilt, levels, faults) and record writing runs/signoff.csv. Every check of
+ours passed on the final database: clock insertion and skew in every mode,
+scan flush through all 16 chains, counts and SLVT share, X after reset with
+MBIST on the final netlist, and the floorplan and scan check. `make handoff`
+then built the views and its check passed (3.1 minutes), `make
+handoff-check-fault` saw that check fail on a wrong-corner model and a moved
+pin, and `signoff run signoff/coe_array.toml --release -D variant=eco` gave
+`SIGNOFF PASS` (28 passed, record included). The record is [runs/release2.rst](runs/release2.rst), and
+the release note [doc/release.rst](doc/release.rst).
 
-The slew miss is the one row of [signoff/pending](signoff/pending). Its
-cause is the new scan order of 8dcabce, which took a strip's clock leaves by
-arrival alone and so let one hop cross the core. Commit 0c77df9 on main
-bounds the hops (bands of 12 um, longest hop 76.4 um on the same placement),
-and its trial from the same placement, routed in the working tree (so4eco),
-reads 287.9 ps at worst with no pin over the limit and passes sign-off's
-slack, clocks and electrical checks run alone. It has not been through a
-clean build, so the block stays not signed off until `make signoff` passes
-at that commit or later. What else is open or weak is listed in the release note:
+signoff/pending is empty (the file is absent). The first release run, at
+8dcabce ([runs/release.rst](runs/release.rst)), failed on one pin's slew
+at the end of a scan hop across the core; 0c77df9 bounds the hops, and run
+release2 is that flow. What is open or weak is listed in the release note:
 the clock tree is the stock tree builder's with our own steps rather than
-the plan's trunk and H-tree, clock insertion meets 350 ps by 1.2 ps, the
-block places 55,543 standard cells against the requirement's estimate of
-about 48,000 (see Size below), and the figures that rest on the abstract
-SRAM models are estimates.
+the plan's trunk and H-tree, clock insertion meets 350 ps by 5.9 ps and only
+through the ECO's four SLVT clock cells, hold at FF is +7.9 ps, the block
+places 55,820 standard cells against the requirement's estimate of about
+48,000 (see Size below), and the figures that rest on the abstract SRAM
+models are estimates.
 
 RTL freeze: commit f250c00 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). The
 outline that the 54% starting utilization gave then is a die of 252.72 x
@@ -54,29 +50,29 @@ a review or a failing test, named in its commit.
 
 ## Targets and results
 
-All routed figures are from run release: `make signoff` from a fresh clone
-of 8dcabce (RTL of f250c00). They are sign-off's unless the row names our
+All routed figures are from run release2: `make signoff` from a fresh clone
+of 6ae1059 (RTL of f250c00). They are sign-off's unless the row names our
 own script. Timing is sign-off's, with extracted parasitics and 5% OCV.
 Figures marked estimate rest on the platform's abstract SRAM models (timing,
 power, IR drop) or on our behavioural SRAM models (MBIST).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func and mbist | 1,250 ps at SS | +39.6 ps at SS | sign-off |
-| Hold | not negative at SS and FF | +32.0 ps at SS, +5.4 ps at FF, in every mode | sign-off |
-| Shift mode | 10 ns | +5,626.6 ps setup at SS, hold as above | sign-off |
-| Clock insertion | at most 350 ps | 275.9 to 348.8 ps at SS in every mode (FF: 175.7 to 235.1 ps) | `make clock-report` |
-| Clock skew | at most 80 ps | 72.9 ps in every mode at SS (59.5 ps at FF) | `make clock-report` |
-| Clock-pin slew | at most 60 ps at TT | 37.4 ps at worst | sign-off |
-| Slew | Liberty's 320 ps | 1 pin over at SS, 331.4 ps at u_cfg_loader.tw_data[29]/SI, missed (276.7 ps at TT, 285.6 ps at FF) | sign-off |
+| Setup, func and mbist | 1,250 ps at SS | +21.9 ps at SS | sign-off |
+| Hold | not negative at SS and FF | +21.2 ps at SS, +7.9 ps at FF, in every mode | sign-off |
+| Shift mode | 10 ns | +5,674.0 ps setup at SS, hold as above | sign-off |
+| Clock insertion | at most 350 ps | 279.3 to 344.1 ps at SS in every mode (FF: 176.1 to 234.9 ps); 354.5 ps before the ECO's four SLVT clock cells | `make clock-report` |
+| Clock skew | at most 80 ps | 64.8 ps in every mode at SS (58.8 ps at FF) | `make clock-report` |
+| Clock-pin slew | at most 60 ps at TT | 35.5 ps at worst | sign-off |
+| Slew | Liberty's 320 ps | 0 pins over; 288.2 ps at worst (FF), 287.9 ps at SS, 280.1 ps at TT | sign-off |
 | Work requests per cycle | 1.0 | 1.000 | bench, +test=workload |
 | Counter updates per cycle per stream | 1.0 | 1.000 | bench, +test=workload |
 | Completion to work request | 8 cycles | 8 (7 alone, 8 after a lost bank cycle) | bench, +test=workload |
 | MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass (estimate: behavioural SRAM models) | bench, +test=mbist; final netlist, `make x-check` |
 | Scan | 16 chains within 5% | 16 chains of 510 to 511 flops, stitched by clock leaf; flush passes on the final netlist | `make scan-flush` |
-| SLVT share | at most 35% | 8.6% (4,782 of 55,543) | `make counts` |
+| SLVT share | at most 35% | 8.6% (4,785 of 55,820) | `make counts` |
 | Starting utilization, outline | 54%, 2:1 | 53.3%, die 252.72 x 126.36 um = 31,933.7 um2 | `make check-floorplan` |
-| Placed cells | about 48,000 | 55,543 (3,692 hold cells), see Size | `make counts` |
+| Placed cells | about 48,000 | 55,820 (4,032 hold cells), see Size | `make counts` |
 | Routing | M1 to M7 for signals | no overflow, 0 router violations, routing and drc checks pass | sign-off |
 | Static IR drop | 3% per rail | 2.33% on VDD, 2.40% on VSS (16.8 mV) (estimate) | sign-off |
 | Power | | 77.8 mW on the workload (estimate) | sign-off |
@@ -88,17 +84,17 @@ power, IR drop) or on our behavioural SRAM models (MBIST).
 The requirement sizes the block at about 48,000 standard cells and 20 SRAM
 macros, for the planned eight lanes. The plan's sizing rule sets
 `NUM_LANES` within 6 to 10 to bring the placed count nearest 48,000, which
-gives six lanes and 2 x 6 + 4 = 16 macros. Run release places 55,543
-standard cells: 35,327 logic gates, 8,167 flops, 3,978
-buffers, 3,605 inverters, 32 clock gates and 704
-clock tree buffers, 38 tie cells and 3,692 hold cells (1,603 at
-scan inputs, 252 at macro inputs, 1,837 other). No lane count in
-the range reaches 48,000: at six, the fewest the rule allows, the logic,
-flops, buffers and inverters alone come to 51,077, and each further lane
+gives six lanes and 2 x 6 + 4 = 16 macros. Run release2 places 55,820
+standard cells: 35,327 logic gates, 8,167 flops, 3,916 buffers, 3,605
+inverters, 32 clock gates and 703 clock tree buffers, 38 tie cells and
+4,032 hold cells (1,857 at scan inputs, 258 at macro inputs, 1,917 other).
+No lane count in the range reaches 48,000: at six, the fewest the rule
+allows, the logic, flops, buffers and inverters alone come to 51,015, and
+each further lane
 adds about 7,700 cells. The locked `cells` figure is the ceiling of
 sign-off's size check on the synthesized netlist (52,115 cells),
 which passes. Stitching the scan chains again by clock leaf after the tree
-took 5,337 hold cells out against run cl2eco2
+took 4,997 hold cells out against run cl2eco2
 ([runs/scan-order.rst](runs/scan-order.rst)).
 
 ## Layout of the repository
@@ -143,7 +139,7 @@ it fails.
 | `make eco`, then `make finish FLOW_VARIANT=eco` | the ECO on the routed database: `flow/eco.tcl` judges hold and slew on parasitics extracted from the wires and picks swaps between the LVT, RVT and SLVT flavours of one footprint, `flow/eco_apply.tcl` makes them on the database as the router saved it (no wire moves), `flow/eco_report.tcl` times the result in a session of its own |
 | `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; 157.7 minutes on eight threads in run release, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). `make signoff-eco` is its part after detailed routing |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; 149.1 minutes on eight threads in run release2, outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). `make signoff-eco` is its part after detailed routing |
 | `make handoff` | the views of the final database in build/handoff (GDS, netlists, LEF, Liberty at SS and FF, SPEF, SDC per mode, chain file, manifest) and our check of them; `make handoff-check-fault` shows the check failing on a wrong-corner model and a moved pin |
 | `make check-floorplan` | utilization, the frozen outline, macro rows and orientations, keep-outs, pin edges and the pin order file, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts and SLVT share |
