@@ -134,6 +134,10 @@ export SLEW_MARGIN            = 20
 # Slew is repaired again after global route until no pin is over the limit,
 # then setup and hold once more (flow/post_grt.tcl).
 export POST_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/post_grt.tcl
+# Nets with more loads than this are split by that repair, since global-route
+# parasitics undervalue their routed wires (flow/post_grt.tcl); 0 sets no
+# limit.
+export COE_GRT_MAX_FANOUT    ?= 32
 # Hold margin of the ECO on the routed database (flow/eco.tcl), whose
 # parasitics are extracted from the wires.
 export COE_ECO_HOLD_MARGIN    = 8

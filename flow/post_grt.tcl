@@ -40,19 +40,42 @@ source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] clock_slew.tcl]
 estimate_parasitics -global_routing
 coe_clock_pin_slew
 
-# SIGNAL SLEW
+# SIGNAL SLEW AND FANOUT
+# Global-route parasitics undervalue the routed wire of a net with many
+# loads. In run release11, net7121 (a BUFx10 placement buffer on 72
+# OAI21x1 inputs within 16 um) read under 208 ps here and 324.6 ps at FF
+# after detailed routing and the ECO (limit 320 ps): 88.6 ps of its delay
+# was in the wire, against 20.2 ps in the driver. A second net, a BUFx5 on
+# 23 loads over 51 um, read 325.8 ps routed before the ECO. So the repair
+# below also splits every signal net with more than COE_GRT_MAX_FANOUT
+# loads (repair_design buffers fanout violations by load clusters). Trial
+# fa from release11's clock-tree database: 390 nets over 32 loads, split by
+# 511 buffers, then 70 pins over the slew limit repaired in the next round;
+# routed with 0 violations, and the ECO found no pin over the slew limit.
+# Trial fb added one more repair at a 30% slew margin: the stage ended with
+# 18 pins over the limit, and it was stopped. The fanout limit stays in the
+# stage's SDC, which only the flow reads; sign-off reads the project's
+# constraints.
+set max_fanout $::env(COE_GRT_MAX_FANOUT)
+if {$max_fanout > 0} {
+  set_max_fanout $max_fanout [current_design]
+}
+proc coe_grt_design_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_fanout_violation_count]}]
+}
 for {set round 1} {$round <= 3} {incr round} {
-  set over [sta::max_slew_violation_count]
-  utl::info FLW 970 "Slew round $round: $over pins over the limit on global-route parasitics."
+  set over [coe_grt_design_violations]
+  utl::info FLW 970 [format "Slew round %d: %d pins over the slew limit, %d nets over the fanout limit, on global-route parasitics." \
+    $round [sta::max_slew_violation_count] [sta::max_fanout_violation_count]]
   if {$over == 0} {
     break
   }
-  report_check_types -max_slew -violators -digits 1
+  report_check_types -max_slew -max_fanout -violators -digits 1
   repair_design_helper
   coe_grt_reroute slew$round
 }
-set over [sta::max_slew_violation_count]
-utl::info FLW 970 "After slew repair: $over pins over the limit on global-route parasitics."
+utl::info FLW 970 [format "After slew repair: %d pins over the slew limit, %d nets over the fanout limit, on global-route parasitics." \
+  [sta::max_slew_violation_count] [sta::max_fanout_violation_count]]
 
 # The HB1xp67 delay cell is freed for hold, as after the tree (post_cts.tcl).
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
