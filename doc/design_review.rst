@@ -243,9 +243,9 @@ check of our own passing.
        more than the budget (a feed branch, two builder levels above the
        gate, two more inside the gated tree). Best of six spine variants
        439.6 ps (sp9). Missed; the spine is not the release tree. Release
-       tree (run release11, builder with ICGx4 LVT gates and our balance,
-       no clock ECO): 312.3 ps routed at SS in every mode, which meets
-       350 ps and misses the 320 ps aim
+       tree (run release12, builder with ICGx4 LVT gates and our balance,
+       no clock ECO): 312.9 ps routed at SS in every mode, which meets the
+       320 ps of the budget (release11: 312.3 ps)
    * - C2
      - Taps in the spine are up to 95 um from their sinks, and the builder
        pulled such taps 20 to 60 um and left them 45 ps apart.
@@ -298,8 +298,9 @@ check of our own passing.
      - In the spine each SRAM buffer is fed from the first level below the
        nearest tap. In the release tree each SRAM has a buffer beside its
        pin fed two levels above the nearest leaf, as in release 1.0. Run
-       release11: 132 hold cells at macro inputs (release2: 258),
-       sign-off hold +2.4 ps at FF
+       release12: 132 hold cells at macro inputs (release2: 258), and no
+       macro input among the five worst hold paths that sign-off reports
+       at FF; sign-off hold +2.1 ps at FF, on a configuration input
 
 Runs
 ----
@@ -343,6 +344,10 @@ Run release11: clock script              241.5 to 312.3 ps, skew 70.8 ps
 Run release11: sign-off                  SIGNOFF FAIL on electrical alone
                                          (slew of seven pins at FF, up to
                                          324.6 ps against 320 ps)
+Run release12: clock script              239.9 to 312.9 ps, skew 73.0 ps
+                                         in every mode, no clock ECO
+Run release12: sign-off                  SIGNOFF PASS, 28 checks passed,
+                                         lock judged
 =======================================  =====================================
 
 Before the lane count was set, the gate-level bench also ran on the

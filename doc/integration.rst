@@ -4,12 +4,12 @@ Integration
 ``coe_array`` goes into the adapter as a hard macro of 252.72 x 126.36 um in
 ASAP7. It has one clock, ``clk``, at 800 MHz, 370 signal pins on the west,
 north and south edges and its supply pins on M9. The east edge has no pins.
-The figures in these notes are from run release2, the clean build of release
-1.0 (commit 6ae1059), unless a table names another source. That build is
-signed off: SIGNOFF PASS, with every check of the project's own passing
-(runs/release2.rst). The clock figures are from run release11, the clean
-build of commit 8a016f3 with the clock tree of release 1.1, whose sign-off
-failed only on the slew of seven pins at FF (runs/release11.rst).
+The figures in these notes are from run release12, the clean build of
+release 1.1 (commit e546af1), unless a table names another source. That
+build is signed off: SIGNOFF PASS, with every check of the project's own
+passing (runs/release12.rst). The boundary margins table is from run
+release2, the clean build of release 1.0 (commit 6ae1059, also signed off,
+runs/release2.rst), and was not read again on release12.
 
 Figures that involve the SRAM macros (their timing, power and the IR drop)
 are estimates, because the platform's ``fakeram_256x64`` and
@@ -80,7 +80,11 @@ larger load must be timed with the Liberty view. Inside the block sign-off
 uses 40 ps of setup and 10 ps of hold uncertainty and derates of 0.95 and
 1.05 (0.90 and 1.10 on the SRAMs).
 
-At the boundary run release2 has these margins, the same in func and mbist:
+At the boundary run release2 (release 1.0) has these margins, the same in
+func and mbist. Run release12 (release 1.1) has at least +38.6 ps of setup
+at SS on every path, its worst being inside the block, and +2.1 ps of hold
+at FF, its worst on the input ``cfg_data[18]`` to the loader; its boundary
+paths were not listed separately.
 
 =========================================  =========  ======  ============================
 Check                                      Slack      Corner  Worst path
@@ -133,15 +137,15 @@ where the adapter's clock spine ends. There is one clock tree, with 32 clock
 gates balanced together with the free registers. The block has no generated
 clock and no clock output. Every clock cell is LVT.
 
-.. table:: Clock tree of run release11, from the ``clk`` pin
+.. table:: Clock tree of run release12, from the ``clk`` pin
 
    ======  ==================  ========  ========  =======  ====================
    Corner  Modes               Min (ps)  Max (ps)  Skew     Mean arrival, budget
                                                    (ps)     reference (ps)
    ======  ==================  ========  ========  =======  ====================
-   SS      func, mbist, shift  241.5     312.3     70.8     265.3
-   TT      func, mbist, shift  not run   not run   not run  208.9
-   FF      func, mbist, shift  162.7     220.7     58.0     178.3
+   SS      func, mbist, shift  239.9     312.9     73.0     266.1
+   TT      func, mbist, shift  not run   not run   not run  209.6
+   FF      func, mbist, shift  161.2     220.1     58.9     179.0
    ======  ==================  ========  ========  =======  ====================
 
 Minimum and maximum are the late arrival at all 8,187 register and macro
@@ -149,16 +153,16 @@ clock pins, on the routed database with its final SPEF and sign-off's late
 derate of 1.05, from our clock report (``make clock-report``) at SS and the
 same report with ``CLOCK_CORNER=FF`` at FF. The mean arrival is sign-off's
 figure, the midpoint of early and late arrival averaged over the registers.
-The 478 port registers lie within 21.2 ps of it at worst.
+The 478 port registers lie within 19.6 ps of it at worst.
 
 The adapter balances its own registers at these ports against the mean
-arrival, 265.3 ps at SS and 178.3 ps at FF after the edge at the ``clk`` pin.
+arrival, 266.1 ps at SS and 179.0 ps at FF after the edge at the ``clk`` pin.
 An adapter clock later than that comes out of the input budgets and the
 hold margin at the outputs, and an earlier one comes out of the output
 budgets and the hold margin at the inputs. In the Liberty views the arcs start at the ``clk`` pin, so the
 insertion delay is inside them.
 
-Clock-pin slew in run release11 is 43.4 ps at worst.
+Clock-pin slew in run release12 is 41.7 ps at worst.
 
 Reset
 -----
@@ -279,8 +283,8 @@ own), and its clock-to-output tables are shifted so that at the 4 fF of the
 constraints they give the flat block's latest (SS) or earliest (FF)
 arrival, because the tool's own arcs left out the port wire. ``make
 handoff`` then times every port through each model against the flat block at
-the same corner and fails beyond 5 ps; on run release2 the two agreed within
-0.001 ps except the ``rst_n`` arc at FF (2.6 ps). The mode SDC files measure
+the same corner and fails beyond 5 ps; on runs release2 and release12 the
+two agreed within 0.001 ps except the ``rst_n`` arc at FF (2.6 ps). The mode SDC files measure
 the port budgets from the block's mean clock arrival through a procedure of
 the sign-off tool (``/opt/signoff/sdc.tcl``), so reading them elsewhere
 needs that file or the budgets restated against the clock pin.

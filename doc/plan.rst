@@ -501,24 +501,25 @@ neither added nor cut to reach a size.
 The requirement sizes the block at about 48,000 standard cells and 20 SRAM
 macros, the planned eight lanes. The locked ``cells`` figure is the ceiling
 of sign-off's size check on the synthesized netlist, which it meets (run
-release2: 52,115 synthesized cells). The signed-off layout (run
-release2) places 55,820 standard cells:
+release2: 52,115 synthesized cells, and the same in run release12). The
+signed-off layouts of release 1.0 (run release2) and release 1.1 (run
+release12) place these standard cells:
 
-=============================  ========
-Placed standard cells          Count
-=============================  ========
-Logic gates                    35,327
-Flops                          8,167
-Buffers                        3,916
-Inverters                      3,605
-Clock gates                    32
-Clock tree buffers             703
-Hold cells at scan inputs      1,857
-Hold cells at macro inputs     258
-Other hold cells               1,917
-Tie cells                      38
-Total                          55,820
-=============================  ========
+=============================  ========  =========
+Placed standard cells          release2  release12
+=============================  ========  =========
+Logic gates                    35,327    35,327
+Flops                          8,167     8,167
+Buffers                        3,916     4,628
+Inverters                      3,605     3,605
+Clock gates                    32        32
+Clock tree buffers             703       686
+Hold cells at scan inputs      1,857     1,921
+Hold cells at macro inputs     258       132
+Other hold cells               1,917     1,412
+Tie cells                      38        38
+Total                          55,820    55,948
+=============================  ========  =========
 
 No lane count from 6 to 10 reaches 48,000. Six is the fewest the rule
 allows, and at six lanes the logic, flops, buffers and inverters alone come

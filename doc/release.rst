@@ -4,10 +4,11 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 8a016f3. It changes the clock distribution and nothing
-else: the RTL (frozen at f250c00), the testbench, the constraints and the
-outline are those of release 1.0. Its figures are from run release11, the
-clean build of that commit (runs/release11.rst).
+Release 1.1 is commit e546af1. It changes the clock distribution and one
+step of the flow after global route, and nothing else: the RTL (frozen at
+f250c00), the testbench, the constraints and the outline are those of
+release 1.0. Its figures are from run release12, the clean build of that
+commit (runs/release12.rst).
 
 What changed:
 
@@ -17,6 +18,11 @@ What changed:
   the tree, and early subtrees are padded at their roots
   (runs/clock-distribution.rst).
 - The ECO has no clock step. It swaps only data cells, for hold and slew.
+- The slew repair after global route also splits every signal net with
+  more than 32 loads (``COE_GRT_MAX_FANOUT``). The first clean build of
+  1.1 (run release11, commit 8a016f3) failed sign-off on seven pins of one
+  net of 72 loads, whose routed wire global-route parasitics had
+  undervalued (runs/release11.rst, runs/release12.rst).
 - The plan's spine distribution (trunk, eight taps, feed) is built by
   ``flow/cts.tcl`` and selectable with ``COE_CLOCK_TREE=spine``. It missed
   the insertion target in six variants and is not the release tree.
@@ -25,49 +31,55 @@ What changed:
   has a row per tap of the spine; ``make counts`` fails on any SLVT cell
   that drives a clock net.
 
-Status
-~~~~~~
+Results
+~~~~~~~
 
-Release 1.1 is not signed off. Run release11, ``make signoff`` from a fresh
-clone of 8a016f3 with the locked limits beside it, ran to its end in 101.8
-minutes: every check of ours passed, sign-off's ``lock`` passed, and
-sign-off failed on ``electrical`` alone, with seven pins at FF over the
-320 ps slew limit by up to 4.6 ps, all loads of ``net7121`` (a BUFx10
-placement buffer on 72 loads within 16 um) that global route had under its
-repair target. ``make handoff`` and its fault case passed. A wider slew
-margin after global route (trial b3) left that net at 343.5 ps and was
-reverted; splitting the net before routing, then a clean build, is the next
-step.
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of e546af1, with
+an empty build folder and the locked limits beside it, gave ``SIGNOFF PASS``
+on ``coe_array`` in 95.8 minutes on eight threads: 28 checks pass, ``lock``
+among them, six are not applicable (frozen, antenna, rebuilt, levels,
+faults, record), and record wrote runs/signoff.csv. Our own checks passed on
+the final database. ``make handoff`` built the views from it and its check
+passed; ``make handoff-check-fault`` saw the check fail on both bad inputs.
+``signoff run --release`` on the same build gave ``SIGNOFF PASS`` (29
+passed, record included).
 
 =============================  ===========================================
-Figure                         Run release11
+Figure                         Run release12
 =============================  ===========================================
-Setup at SS                    +52.5 ps, func and mbist
-Hold                           +30.4 ps at SS, +15.3 ps at TT, +2.4 ps at
+Setup at SS                    +38.6 ps, func and mbist
+Hold                           +28.4 ps at SS, +15.7 ps at TT, +2.1 ps at
                                FF, every mode
-Shift setup at SS              +5,718.8 ps at 10 ns
-Slew                           7 pins over 320 ps at FF, 324.6 ps at worst
-Clock insertion at SS          241.5 to 312.3 ps, skew 70.8 ps
-Clock insertion at FF          162.7 to 220.7 ps, skew 58.0 ps
-Clock-pin slew                 43.4 ps
+Shift setup at SS              +5,718.4 ps at 10 ns
+Slew                           0 pins over 320 ps, 300.6 ps at worst
+Clock insertion at SS          239.9 to 312.9 ps, skew 73.0 ps
+Clock insertion at FF          161.2 to 220.1 ps, skew 58.9 ps
+Clock-pin slew at TT           41.7 ps
 SLVT clock cells               0
 Power on the workload          77.7 mW, clock 4.02 mW (estimate)
 Static IR drop                 2.4% (16.8 mV) (estimate)
-Placed standard cells          55,247, 3,454 hold cells (132 at macro
+Coverage                       99.1% of lines, 96.5% of branches
+Mutants                        27 of 30, 18 of 20 in control logic
+Placed standard cells          55,948, 3,465 hold cells (132 at macro
                                inputs)
 =============================  ===========================================
 
 Known limits
 ~~~~~~~~~~~~
 
-- The slew miss above, until a fix and its clean build pass.
-- Skew at SS is 70.8 ps, inside the 80 ps target but above the release's
+- Skew at SS is 73.0 ps, inside the 80 ps target but above the release's
   60 ps aim.
-- Hold at FF is +2.4 ps, on the event-port inputs of counter port 0, whose
-  leaf arrives 50 ps after the budget's reference register at FF; the ECO
-  had no cell left to swap there.
+- Hold at FF is +2.1 ps, on the configuration inputs of the loader, whose
+  leaf arrives 36.7 ps after the budget's reference register at FF; the ECO
+  had no cell left to swap there. Release 1.0 had +7.9 ps.
 - The plan's spine distribution missed the insertion target in every
-  variant and is not the release tree (runs/clock-distribution.rst).
+  variant and is not the release tree (runs/clock-distribution.rst); the
+  aim of tap outputs within 10 ps is therefore not met by the release tree,
+  which has no taps.
+- After the clock leaf splits at global route, one gcell in the spine's
+  band is one track over; detailed routing ended with 0 violations.
+- The fanout split uses the buffers that ``repair_design`` picks, BUFx2 on
+  32 loads at worst, and two of them lie on the worst setup path.
 - The limits of release 1.0 below that do not concern the clock still
   apply.
 

@@ -4,8 +4,8 @@ Test integration
 The array has two test features for the adapter's test plan: a memory BIST
 that checks all 16 SRAM macros at speed, and full scan in 16 chains. Both use
 the functional clock ``clk`` and need no other clock or supply. The figures
-below are from run release11, the clean build of commit 8a016f3 (release
-1.1's flow), whose sign-off failed only on the slew of seven pins at FF.
+below are from run release12, the clean build of commit e546af1 (release
+1.1), which is signed off.
 
 MBIST
 -----
@@ -42,7 +42,7 @@ add the other 9. The 128-word counter SRAMs take the same sequence and act
 only on addresses 0 to 127, writing through their write port and reading
 through their read port.
 
-The cycle count is the same on the RTL and on both netlists of run release11. The
+The cycle count is the same on the RTL and on both netlists of run release12. The
 gate-level runs are sign-off's, without cell delays, and start from four
 register states (three random seeds and all ones). Every MBIST result rests
 on our behavioural SRAM models.
@@ -120,7 +120,7 @@ generator must read it from the build that is delivered.
 The SDFH flop has only a QN output, so every flop inverts the shifted data.
 A chain of odd length gives ``scan_out`` inverted against ``scan_in``, one of
 even length gives it true. The table below is printed from the chain file of
-run release11. Head and tail name the flop next to ``scan_in[k]`` and the flop
+run release12. Head and tail name the flop next to ``scan_in[k]`` and the flop
 that drives ``scan_out[k]``.
 
 .. include:: scan_chains.inc
@@ -133,18 +133,18 @@ Shift procedure:
    shifting leaves the SRAMs untouched.
 2. Clock ``clk`` at 100 MHz (10 ns). Scan inputs and outputs are timed at 40%
    of that period from the clock.
-3. Shift for the longest chain's length (511 cycles in run release11) to load or
+3. Shift for the longest chain's length (511 cycles in run release12) to load or
    unload.
 
 Capture uses the functional clock at its functional period with ``scan_en``
 low. ``rst_n`` is synchronous and takes no part in shift, so the pattern
 controls it like any other input. The flow adds no lockup latches, because
 there is one clock and the tree balances gated and free branches together.
-Sign-off times shift at 10 ns with +5,718.8 ps of setup at SS and the hold of
-every mode, +2.4 ps at FF at worst (an event-port input, the same in every
+Sign-off times shift at 10 ns with +5,718.4 ps of setup at SS and the hold of
+every mode, +2.1 ps at FF at worst (a configuration input, the same in every
 mode).
 
 Our shift simulation (``make scan-flush``) pushes a pattern through every
 chain of the netlist and checks each ``scan_out`` after the chain's length
 with the expected inversion. It passes all 16 chains of the routed
-database of run release11.
+database of run release12.

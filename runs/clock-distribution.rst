@@ -198,6 +198,17 @@ hold +8.0 ps (flow's margin 15 ps), no pin over the slew limit, and a worst
 register clock-pin slew of 49.3 ps at SS. The global-route database of run
 b2 is byte-identical before and after 290dc80.
 
+Run release12 (e546af1) has the same tree and adds a fanout limit to the
+hook's slew repair: 390 nets over 32 loads are split by 511 buffers before
+the timing repair, and the clock leaf splits are the same two. The
+incremental route after them leaves 1 gcell one track over, at (31.4,
+64.4) um in the spine's band among the counter banks; the stage ends with
+setup +8.8 ps and hold +5.2 ps on global-route parasitics (trial fa, whose
+global-route database the clean build repeats byte for byte). Routed and
+extracted, the clock reads 239.9 to 312.9 ps at SS (skew 73.0 ps) and 161.2
+to 220.1 ps at FF (skew 58.9 ps) in every mode, before and after the ECO
+(:doc:`release12`).
+
 Cells at the clock tree stage (run b2, ``make counts``): 54,986 placed,
 684 clock buffers, 3,245 hold cells (1,801 at scan inputs, 131 at macro
 inputs, 1,313 others), SLVT 8.7%, and no SLVT cell drives a clock net.

@@ -195,3 +195,7 @@ repair did not touch that net, whose slew on global-route parasitics stays
 under even 208 ps, while its routing changed. The change was reverted
 (e093638). The next attempt should split ``net7121`` by fanout before
 routing, and then needs a clean ``make signoff``.
+
+That split is e546af1 (a fanout limit of 32 loads in the slew repair after
+global route); its clean build, run release12, is signed off
+(:doc:`release12`).

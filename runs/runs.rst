@@ -55,6 +55,12 @@ grt-b2                  290dc80     global rt.   +18.0     0.0        +8.0      
 ci-clean-clone-6        8a016f3     placement    not read  not read   not read  not run   n/a    not read
 release11               8a016f3     GDS          +52.5     0.0        +2.4      0         0      17,697
 b3eco                   1a818f7     GDS          +55.8     0.0        +1.4      2 x 1     0      n/a
+grt-fa                  e546af1*    global rt.   +8.8      0.0        +5.2      1 x 1     n/a    17,696
+faeco                   e546af1*    GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
+grt-fb                  e546af1*    global rt.   +8.8      0.0        +7.4      1 x 1     n/a    n/a
+grt-fc                  e546af1*    global rt.   +1.2      0.0        +4.8      3 x 1     n/a    n/a
+ci-clean-clone-7        e546af1     placement    not read  not read   not read  not run   n/a    not read
+release12               e546af1     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -142,8 +148,29 @@ from that build's clock-tree database, through detailed routing and the ECO;
 its figures are the ECO report's. The seven pins of ``net7121`` read up to
 343.5 ps there, worse than in release11, and the change was reverted.
 
+``grt-fa``, ``faeco``, ``grt-fb`` and ``grt-fc`` are the trials of a
+fanout limit in the slew repair after global route, each from release11's
+clock-tree database, in the working tree of e546af1 (the hook then also
+held a second repair at a wider slew margin, off unless set, which e546af1
+removed; trial fa ran with it off). Their overflow column counts the gcells
+one track over after the clock leaf splits; the main route had none. fa
+(limit 32 loads, the setting of e546af1) split 390 nets with 511 buffers,
+routed with 0 violations, and its ECO found no pin over the slew limit;
+``faeco`` is sign-off's timing on it (``signoff run --only``
+parasitics, electrical, slack, corners, clocks, routing, drc and lvs, all
+passing; hold +2.1 ps at FF, worst slew 300.6 ps at SS). fb (the same
+limit, then one more repair at a 30% slew margin) ended global route with
+18 pins over the limit, up to 341.4 ps, and fc (limit 24 loads) split 734
+nets with 1,129 buffers and ended at +1.2 ps setup; both were stopped in
+detailed routing once fa had passed. ``ci-clean-clone-7`` is ``.ci/run`` in
+a fresh clone of e546af1 with an empty HOME: every step passed in 12.4
+minutes. ``release12`` is ``make signoff`` from a fresh clone of e546af1
+with the locked limits beside it (see :doc:`release12`): ``SIGNOFF PASS``,
+28 checks passed with ``lock`` judged, in 95.8 minutes, every check of ours
+passing; its global-route and routed databases are those of trial fa.
+
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
 :doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`,
 :doc:`scan-order`, :doc:`release`, :doc:`release2`,
-:doc:`clock-distribution`, :doc:`release11`.
+:doc:`clock-distribution`, :doc:`release11`, :doc:`release12`.

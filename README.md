@@ -10,37 +10,34 @@ engine lanes of eight contexts and 256 tasks each, four two-port counter
 banks, 16 SRAM macros with MBIST collars, full scan in 16 chains and coarse
 clock gating.
 
-![Routed design, release 1.1 (run release11)](runs/route-release11.png)
+![Routed design, release 1.1 (run release12)](runs/route-release12.png)
 
-Release 1.0 (commit 6ae1059) is signed off: its clean build, run release2,
-gave `SIGNOFF PASS coe_array: 27 passed` with every check of ours passing
-([runs/release2.rst](runs/release2.rst)). It meets the 350 ps clock
-insertion target only through four SLVT clock cells of its ECO.
-
-Release 1.1 replaces that clock distribution and is not yet signed off. Its
-candidate, commit 8a016f3, was built from a fresh clone with an empty build
-folder and the locked limits beside it (run release11,
-[runs/release11.rst](runs/release11.rst)). `make signoff
-SIGNOFF_FLAGS=--record` ran to its end in 101.8 minutes: every check of ours
-passed, sign-off's `lock` was judged and passed, and sign-off failed on one
-check, `electrical`: seven pins at FF over the 320 ps slew limit by up to
-4.6 ps, all loads of one net of 72 loads driven by a placement buffer, which
-global route had under its repair target. The clock itself reads 241.5 to 312.3 ps at SS in every mode
-(release 1.0: 354.5 ps before its SLVT clock cells), with no SLVT clock cell
-and no clock ECO. A wider slew margin after global route was tried on the
-same tree (trial b3) and left that net worse (343.5 ps), so it was reverted;
-the next step is to split that net before routing, then a clean build. The release
-note is [doc/release.rst](doc/release.rst), and the clock work is in
+Release 1.1 (commit e546af1) is signed off: its clean build, run release12,
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
+build folder and the locked limits beside it, gave `SIGNOFF PASS
+coe_array: 28 passed`, with `lock` judged, and every check of ours passing
+([runs/release12.rst](runs/release12.rst)). Its clock tree reads 239.9 to
+312.9 ps at SS in every mode, with no SLVT clock cell and no clock ECO
+(release 1.0: 354.5 ps before its four SLVT clock cells). The first clean
+build of 1.1, run release11 of 8a016f3, had failed sign-off on the slew of
+seven pins of one 72-load net ([runs/release11.rst](runs/release11.rst));
+e546af1 splits nets over 32 loads after global route, which fixed it. The
+release note is [doc/release.rst](doc/release.rst), and the clock work is in
 [runs/clock-distribution.rst](runs/clock-distribution.rst).
+
+Release 1.0 (commit 6ae1059) was signed off on its clean build, run release2
+([runs/release2.rst](runs/release2.rst)). It met the 350 ps clock insertion
+target only through four SLVT clock cells of its ECO.
 
 The plan's spine distribution (trunk, eight taps, equal feed) is built by
 `flow/cts.tcl` and selectable with `COE_CLOCK_TREE=spine`, but it missed the
 insertion target in six variants, by about 90 ps or more: the stages above
 its taps cost as much as the whole path to the gates in the builder's tree.
-What is open or weak is listed in the release note: the slew miss above,
-skew at SS (70.8 ps against the 60 ps aim), hold at FF (+2.4 ps on
-event-port inputs), the cell count against the requirement's estimate (see
-Size below), and the figures that rest on the abstract SRAM models.
+What is open or weak is listed in the release note: skew at SS (73.0 ps
+against the 60 ps aim of 1.1), hold at FF (+2.1 ps on configuration
+inputs, below 1.0's +7.9 ps), the cell count against the requirement's
+estimate (see Size below), and the figures that rest on the abstract SRAM
+models.
 
 RTL freeze: commit f250c00 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). The
 outline that the 54% starting utilization gave then is a die of 252.72 x
@@ -55,30 +52,30 @@ a review or a failing test, named in its commit.
 ## Targets and results
 
 Routed figures are from two clean builds, each `make signoff` from a fresh
-clone: run release2 of 6ae1059 (release 1.0, signed off) and run release11
-of 8a016f3 (release 1.1's clock tree, sign-off failed on `electrical`). Both
-have the RTL of f250c00. Figures are sign-off's unless the row names our own
-script. Timing is sign-off's, with extracted parasitics and 5% OCV. Figures
-marked estimate rest on the platform's abstract SRAM models (timing, power,
-IR drop) or on our behavioural SRAM models (MBIST).
+clone: run release2 of 6ae1059 (release 1.0) and run release12 of e546af1
+(release 1.1), both signed off. Both have the RTL of f250c00. Figures are
+sign-off's unless the row names our own script. Timing is sign-off's, with
+extracted parasitics and 5% OCV. Figures marked estimate rest on the
+platform's abstract SRAM models (timing, power, IR drop) or on our
+behavioural SRAM models (MBIST).
 
-| Target | Specification | release2 (1.0) | release11 (8a016f3) | Source |
+| Target | Specification | release2 (1.0, 6ae1059) | release12 (1.1, e546af1) | Source |
 |---|---|---|---|---|
-| Setup, func and mbist | 1,250 ps at SS | +21.9 ps | +52.5 ps | sign-off |
-| Hold | not negative at SS and FF | +21.2 ps at SS, +7.9 ps at FF | +30.4 ps at SS, +2.4 ps at FF | sign-off |
-| Shift mode | 10 ns | +5,674.0 ps setup at SS | +5,718.8 ps setup at SS | sign-off |
-| Clock insertion | at most 350 ps | 279.3 to 344.1 ps at SS (FF: 176.1 to 234.9 ps); 354.5 ps before the ECO's four SLVT clock cells | 241.5 to 312.3 ps at SS (FF: 162.7 to 220.7 ps), no SLVT clock cell, no clock ECO | `make clock-report` |
-| Clock skew | at most 80 ps | 64.8 ps at SS (58.8 ps at FF) | 70.8 ps at SS (58.0 ps at FF) | `make clock-report` |
-| Clock-pin slew | at most 60 ps at TT | 35.5 ps | 43.4 ps | sign-off |
-| Slew | Liberty's 320 ps | 0 pins over; 288.2 ps at worst | **7 pins over at FF, 324.6 ps at worst: fails** | sign-off |
+| Setup, func and mbist | 1,250 ps at SS | +21.9 ps | +38.6 ps | sign-off |
+| Hold | not negative at SS and FF | +21.2 ps at SS, +7.9 ps at FF | +28.4 ps at SS, +2.1 ps at FF | sign-off |
+| Shift mode | 10 ns | +5,674.0 ps setup at SS | +5,718.4 ps setup at SS | sign-off |
+| Clock insertion | at most 350 ps | 279.3 to 344.1 ps at SS (FF: 176.1 to 234.9 ps); 354.5 ps before the ECO's four SLVT clock cells | 239.9 to 312.9 ps at SS (FF: 161.2 to 220.1 ps), no SLVT clock cell, no clock ECO | `make clock-report` |
+| Clock skew | at most 80 ps | 64.8 ps at SS (58.8 ps at FF) | 73.0 ps at SS (58.9 ps at FF) | `make clock-report` |
+| Clock-pin slew | at most 60 ps at TT | 35.5 ps | 41.7 ps | sign-off |
+| Slew | Liberty's 320 ps | 0 pins over; 288.2 ps at worst | 0 pins over; 300.6 ps at worst | sign-off |
 | Work requests per cycle | 1.0 | 1.000 | 1.000 | bench, +test=workload |
 | Counter updates per cycle per stream | 1.0 | 1.000 | 1.000 | bench, +test=workload |
 | Completion to work request | 8 cycles | 8 | 8 | bench, +test=workload |
 | MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass (estimate) | the same | bench, +test=mbist; final netlist, `make x-check` |
 | Scan | 16 chains within 5% | 16 chains of 510 to 511 flops; flush passes | the same, stitched on the new tree | `make scan-flush` |
-| SLVT share | at most 35% | 8.6% | 8.7% (4,781 of 55,247) | `make counts` |
+| SLVT share | at most 35% | 8.6% | 8.6% (4,784 of 55,948) | `make counts` |
 | Starting utilization, outline | 54%, 2:1 | 53.3%, die 252.72 x 126.36 um | the same | `make check-floorplan` |
-| Placed cells | about 48,000 | 55,820 (4,032 hold cells) | 55,247 (3,454 hold cells, 132 at macro inputs), see Size | `make counts` |
+| Placed cells | about 48,000 | 55,820 (4,032 hold cells) | 55,948 (3,465 hold cells, 132 at macro inputs), see Size | `make counts` |
 | Routing | M1 to M7 for signals | 0 router violations, routing and drc pass | the same | sign-off |
 | Static IR drop | 3% per rail | 2.40% (16.8 mV) (estimate) | 2.4% (16.8 mV) (estimate) | sign-off |
 | Power | | 77.8 mW, clock 4.14 mW (estimate) | 77.7 mW, clock 4.02 mW (estimate) | sign-off |
@@ -101,9 +98,10 @@ adds about 7,700 cells. The locked `cells` figure is the ceiling of
 sign-off's size check on the synthesized netlist (52,115 cells),
 which passes. Stitching the scan chains again by clock leaf after the tree
 took 4,997 hold cells out against run cl2eco2
-([runs/scan-order.rst](runs/scan-order.rst)). Run release11, with release
-1.1's clock tree, places 55,247: 686 clock tree buffers and 3,454 hold cells
-(1,917 at scan inputs, 132 at macro inputs, 1,405 other).
+([runs/scan-order.rst](runs/scan-order.rst)). Run release12 (release 1.1)
+places 55,948: 686 clock tree buffers, 4,628 buffers (about 700 more than
+release11, from splitting nets over 32 loads after global route) and 3,465
+hold cells (1,921 at scan inputs, 132 at macro inputs, 1,412 other).
 
 ## Layout of the repository
 
@@ -149,7 +147,7 @@ not a check.
 | `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode (`CLOCK_CORNER=FF` for the fast corner), with a row per tap when the tree is the spine distribution |
 | `make clock-stage-table` | delay and slew of one clock trunk stage against cell, layer, routing rule and length, at SS and FF |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; 101.8 minutes on eight threads in run release11 (149.1 in run release2), outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). `make signoff-eco` is its part after detailed routing |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; 95.8 minutes on eight threads in run release12 (149.1 in run release2), outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). `make signoff-eco` is its part after detailed routing |
 | `make handoff` | the views of the final database in build/handoff (GDS, netlists, LEF, Liberty at SS and FF, SPEF, SDC per mode, chain file, manifest) and our check of them; `make handoff-check-fault` shows the check failing on a wrong-corner model and a moved pin |
 | `make check-floorplan` | utilization, the frozen outline, macro rows and orientations, keep-outs, pin edges and the pin order file, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset, shift through every chain, cell counts, SLVT share and no SLVT clock cell |
