@@ -43,8 +43,10 @@ routed wire of one large net, which global-route parasitics put under
 208 ps, so no slew repair there touched it, even at a 35% margin (trial
 b3). The second net near the limit, ``net8626`` (a BUFx5 on 23 loads over
 51 um), is of the long kind, and the ECO's flavour swap kept it under.
-With a limit of 230 ps, 835 pins of the routed database were over, most of
-them on nets of placement buffers with 50 to 100 loads.
+With a limit of 230 ps, 835 pins of the routed database were over. The
+worst 41 are loads of these two nets (down to 287.5 ps), and the 42nd
+(287.1 ps) is a load of ``net9819``, a BUFx6f placement buffer on 77
+loads; the rest were not traced.
 
 Trials from release11's clock-tree database
 -------------------------------------------
