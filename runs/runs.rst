@@ -61,6 +61,7 @@ grt-fb                  e546af1*    global rt.   +8.8      0.0        +7.4      
 grt-fc                  e546af1*    global rt.   +1.2      0.0        +4.8      3 x 1     n/a    n/a
 ci-clean-clone-7        e546af1     placement    not read  not read   not read  not run   n/a    not read
 release12               e546af1     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
+ci-clean-clone-8        614713a     placement    not read  not read   not read  not run   n/a    not read
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -168,6 +169,9 @@ minutes. ``release12`` is ``make signoff`` from a fresh clone of e546af1
 with the locked limits beside it (see :doc:`release12`): ``SIGNOFF PASS``,
 28 checks passed with ``lock`` judged, in 95.8 minutes, every check of ours
 passing; its global-route and routed databases are those of trial fa.
+``ci-clean-clone-8`` is ``.ci/run`` in a fresh clone of 614713a (the
+records of release12) with an empty HOME: every step passed in 11.3
+minutes.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
