@@ -79,3 +79,4 @@ pictures:
 
 include mk/project.mk
 include mk/handoff.mk
+include mk/eco.mk

@@ -4,12 +4,13 @@ Design review
 The plan was reviewed twice before design work. Every row is a fault shown
 with a failing case, and the fix is now part of the specification. Rows R1 to
 R14 come from the first review, S1 to S5 from the second, and C1 to C5 from
-the review of the clock distribution for release 1.1. No target was
-eased. The result column names the run that covers each row. Bench results
-are from the RTL at six lanes; sign-off also runs the bench on the six-lane
-synthesized and final netlists. Routed figures are from run release2, ``make
-signoff`` from a clean clone at 6ae1059, which gave SIGNOFF PASS with every
-check of our own passing.
+the review of the clock distribution for release 1.1. Rows E1 to E6, from
+the review of the CANCEL change for release 1.2, are in `CANCEL functional
+ECO`_. No target was eased. The result column names the run that covers each
+row. Bench results are from the RTL at six lanes; sign-off also runs the
+bench on the six-lane synthesized and final netlists. Routed figures are from
+run release2, ``make signoff`` from a clean clone at 6ae1059, which gave
+SIGNOFF PASS with every check of our own passing.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,112 @@ Run release12: sign-off                  SIGNOFF PASS, 28 checks passed,
 Before the lane count was set, the gate-level bench also ran on the
 eight-lane synthesized netlist. The lanes6 runs and their open items are
 recorded in runs/.
+
+CANCEL functional ECO
+---------------------
+
+The CANCEL change of release 1.2 was reviewed against the requirements and
+the plan, with cases worked through the lanes, the loader, the counter side
+port, reset, MBIST, scan, the clock and the physical steps of the ECO. Each
+fix is written into *Plan*, section Functional ECO for release 1.2, or into
+*Interface*, section Cancel. None of the covering runs has been made yet, and
+their results will be entered here once they have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - CANCEL changes the loader's packet-state register, whose fan-in
+       starts at ``cfg_valid``, ``cfg_last`` and ``cfg_data`` with 650 ps
+       of input delay (release 1.0's worst setup path). Copying the whole
+       cone from a fresh synthesis replaces release 1.1's sized and buffered
+       gates with unsized ones placed near the register, and the input nets
+       then drive two cones. The hold and slew ECO repairs no setup, so
+       setup fails at the loader. The lane's context-state registers, fed
+       from the task SRAM outputs, are exposed in the same way.
+     - serious
+     - Each change is spliced in where its logic departs from the
+       database's, and release 1.1's gates are kept for the rest of the
+       cone. Filler is removed only where new cells go. Setup is repaired by
+       sizing and buffering ``eco_`` cells only, and setup and hold are
+       judged at the ECO's placement, before routing.
+     - The ECO's timing at placement and at sign-off, with the worst paths
+       through ``eco_`` cells, and the frozen check (start cells left
+       unchanged)
+     - not yet run
+   * - E2
+     - Lane 5 has all eight contexts in WAIT, so its gated clocks are idle.
+       A new cancel flop hung on the nearest leaf, under one of those gates,
+       never captures the CANCEL. No verdict returns and the loader holds
+       ``cfg_ready`` low until a reset. A gate in front of the context
+       state would also need a cancel term in its enable, which copying the
+       registers' D cones never brings in. Extra sinks on the latest leaves
+       use up the 7 ps left under the 80 ps skew target.
+     - serious
+     - In this RTL the context table, the matcher's armed and wake
+       registers and the new verdict registers run on the free clock, and
+       CANCEL changes no clock-gate enable. Each new flop gets the gated
+       clock that it has in the patched netlist, on a leaf of that tree
+       chosen by arrival with a cap on added loads. Clock-gate enable pins
+       are among the changed endpoints, and skew is measured again.
+     - Equivalence of the ECO database with the patched netlist,
+       ``+test=cancel`` on the RTL and the ECO netlist (a cancel in a lane
+       whose contexts all wait), and the clock report on the ECO database in
+       every mode
+     - not yet run
+   * - E3
+     - Lane 2 context 3 is in WAIT, and a CANCEL applies at edge E with OK.
+       The next packet is a START of the same context. If its busy check
+       reads a status sampled before E, the context still reads WAIT and the
+       START gets CONTEXT_BUSY although the context is IDLE. A READ_STATUS
+       in the same window shows the old wait.
+     - serious
+     - The CANCEL response leaves only after the lane has applied the
+       cancel, and every status read for a later packet is sampled after
+       that edge.
+     - ``+test=cancel`` on the RTL and the netlists (CANCEL then START, and
+       CANCEL then READ_STATUS, of one context at the shortest gap, expecting
+       OK and an all-zero word)
+     - not yet run
+   * - E4
+     - A CANCEL header without ``cfg_last`` and one payload word, on a WAIT
+       context. CONTEXT_BUSY is checked ahead of BAD_LENGTH, so the lane
+       must give a verdict. If it also applies the cancel, the context goes
+       IDLE behind a BAD_LENGTH answer, unlike every other refused packet.
+     - minor
+     - The loader sees the wrong length at the header and asks the lane for
+       a verdict that changes nothing: it reads the context's status word
+       on the query bus, as the busy check of START does, and sends
+       nothing on the START bus.
+     - ``+test=cancel`` on the RTL and the netlists (an over-long CANCEL on
+       a RUN and on a WAIT context, checking the code and that the context
+       is unchanged)
+     - not yet run
+   * - E5
+     - On a separate, shorter path to the lane, a CANCEL right behind a
+       START of the same context finds it still IDLE and answers OK, and the
+       START then runs.
+     - minor
+     - CANCEL travels on the START bus with one more bit.
+     - ``+test=cancel`` on the RTL and the netlists (START then CANCEL of
+       one context at the shortest gap, expecting CONTEXT_BUSY)
+     - not yet run
+   * - E6
+     - A next-opcode note or an arm issued before the cancel lands after a
+       START that follows it. Neither Murphi model has the lane's fetch
+       pipeline, so such races go unchecked.
+     - minor
+     - A cycle-by-cycle model of one lane's context pipeline with two
+       contexts, holding only the stalls and bypasses that the specification
+       states. Its counterexamples become bench cases.
+     - ``make model`` (the message model with CANCEL, and the context
+       pipeline model) and its bad variant, a note or arm that ignores the
+       cancel, which must be caught
+     - not yet run

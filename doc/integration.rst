@@ -292,3 +292,20 @@ needs that file or the budgets restated against the clock pin.
 SS is 0.63 V at 100 C and FF 0.77 V at 0 C. The SRAMs' typical view is read
 at both, with the wider SRAM derate. Sign-off of run release2 read the same
 wire capacitance, 98.8 pF, at SS, TT and FF.
+
+Release 1.2
+-----------
+
+Release 1.2 adds configuration request kind 6, CANCEL, which returns a
+waiting or finished context to IDLE without a reset of the array. The
+request is a header alone that names the lane and the context, and the
+response is a header alone with OK, MBIST_MODE, BAD_LANE, CONTEXT_BUSY or
+BAD_LENGTH. *Interface*, section Cancel, gives the checks and the effects. A
+release 1.1 block answers kind 6 with BAD_KIND.
+
+The ports, pins and budgets do not change. The hand-off views of release 1.2
+are built from the ECO database (flow variant ``cancel``), which is release
+1.1's final database with the CANCEL logic spliced in. Release 1.1's views
+stay buildable with ``make``, because its RTL, constraints and flow are left
+as they are. The figures in these notes are those of release 1.1 and have
+not been measured on the ECO database.

@@ -122,9 +122,9 @@ waiting to send its next request.
    Bits     Field          Meaning
    =======  =============  ==================================================
    [63:60]  kind           1 WRITE_TASKS, 2 SET_COUNTER, 3 READ_COUNTER,
-                           4 START, 5 READ_STATUS
-   [59:56]  lane           WRITE_TASKS, START, READ_STATUS of a lane
-   [55:53]  context        START
+                           4 START, 5 READ_STATUS, 6 CANCEL (release 1.2)
+   [59:56]  lane           WRITE_TASKS, START, CANCEL, READ_STATUS of a lane
+   [55:53]  context        START, CANCEL
    [52]     target         READ_STATUS, 0 for the lane's eight contexts, 1
                            for the MBIST result (lane ignored)
    [47:40]  address        first task address (WRITE_TASKS, START)
@@ -137,20 +137,23 @@ Header bits not listed are ignored.
 
 .. table:: Payload and response
 
-   ============  ===============================  ============================
-   Kind          Request payload                  Response payload (OK only)
-   ============  ===============================  ============================
-   WRITE_TASKS   2 x count words, for task i      none
-                 ``task[127:64]`` then
-                 ``task[63:0]``, written to
-                 address + i
-   SET_COUNTER   1 word, new value in [31:0]      none
-   READ_COUNTER  none                             1 word, value in [31:0],
-                                                  upper bits 0
-   START         none                             none
-   READ_STATUS   none                             8 context words (target 0)
-                                                  or 1 MBIST word (target 1)
-   ============  ===============================  ============================
+   ====================  ===========================  ========================
+   Kind                  Request payload              Response payload
+                                                      (OK only)
+   ====================  ===========================  ========================
+   WRITE_TASKS           2 x count words, for task i  none
+                         ``task[127:64]`` then
+                         ``task[63:0]``, written to
+                         address + i
+   SET_COUNTER           1 word, new value in [31:0]  none
+   READ_COUNTER          none                         1 word, value in [31:0],
+                                                      upper bits 0
+   START                 none                         none
+   READ_STATUS           none                         8 context words
+                                                      (target 0) or 1 MBIST
+                                                      word (target 1)
+   CANCEL (release 1.2)  none                         none
+   ====================  ===========================  ========================
 
 The response header carries the kind as received in [63:60], the status code
 in [59:56] and the tag as received in [15:0], with all other bits 0. A
@@ -165,12 +168,13 @@ The checks run in this order and the first that fails gives the code.
 Code  Name          Condition
 ====  ============  =========================================================
 0     OK
-1     BAD_KIND      kind not 1 to 5
+1     BAD_KIND      kind not 1 to 6
 2     MBIST_MODE    MBIST mode is active and the kind is not READ_STATUS
-3     BAD_LANE      lane >= ``NUM_LANES`` (WRITE_TASKS, START, READ_STATUS
-                    target 0)
+3     BAD_LANE      lane >= ``NUM_LANES`` (WRITE_TASKS, START, CANCEL,
+                    READ_STATUS target 0)
 4     BAD_RANGE     count = 0, or address + count > 256 (WRITE_TASKS, START)
-5     CONTEXT_BUSY  START on a context that is RUN or WAIT
+5     CONTEXT_BUSY  START on a context that is RUN or WAIT, or CANCEL on a
+                    context that is RUN (release 1.2, see `Cancel`_)
 6     BAD_OPCODE    a WRITE_TASKS task whose opcode is not WAIT, SEND or RECV
 7     BAD_LENGTH    ``cfg_last`` before or after the final word that the
                     header implies
@@ -190,7 +194,8 @@ What an erroneous packet leaves behind:
   written. When the packet is too long, all count tasks are written and the
   extra words are dropped.
 * Every packet refused with a code from 1 to 5 has no effect, and neither
-  has a SET_COUNTER, READ_COUNTER, START or READ_STATUS with BAD_LENGTH.
+  has a SET_COUNTER, READ_COUNTER, START, READ_STATUS or CANCEL with
+  BAD_LENGTH.
 
 Effects
 ~~~~~~~
@@ -205,6 +210,8 @@ Effects
 * START (lane, context, address, count) is allowed on an IDLE or DONE
   context. It sets RUN, task address = address and last address =
   address + count - 1.
+* CANCEL (lane, context) returns a WAIT or DONE context to IDLE and refuses
+  a RUN one (release 1.2, see `Cancel`_).
 * READ_STATUS returns a snapshot. Each context's word is sampled when it is
   built, with no atomicity between contexts.
 
@@ -304,6 +311,53 @@ Latency and throughput
 * A side operation (PROBE, SET, READ) that has waited 16 cycles at the head
   of its bank's queue takes the bank within 3 more cycles.
 
+Cancel
+------
+
+CANCEL (kind 6, release 1.2) frees a context whose schedule cannot finish,
+such as a WAIT on a peer that has failed, without the array reset that would
+also clear the other contexts, the queued events and work requests and every
+counter. The request is a header with ``cfg_last`` high that names the lane
+in [59:56] and the context in [55:53], and it is answered by a header alone.
+The checks that apply are MBIST_MODE, BAD_LANE, CONTEXT_BUSY and
+BAD_LENGTH, in that order. In MBIST mode a CANCEL is refused with
+MBIST_MODE and reaches no lane.
+
+The lane applies the cancel at one edge and decides from the context's state
+at that edge.
+
+.. table:: CANCEL by context state
+
+   ==========================  ==========  ============
+   State at the cancel's edge  New state   Status
+   ==========================  ==========  ============
+   IDLE                        IDLE        OK
+   WAIT                        IDLE        OK
+   DONE                        IDLE        OK
+   RUN, started or woken       unchanged   CONTEXT_BUSY
+   ==========================  ==========  ============
+
+CANCEL reaches the lanes in packet order with START and the task writes. Its
+response leaves after the cancel's edge, and every status that a later
+packet reads (the busy check of START, READ_STATUS) is sampled after that
+edge. A cancelled context therefore accepts the next START and reads all
+zero in READ_STATUS, as every IDLE context does.
+
+A cancelled WAIT context is disarmed at the cancel's edge, and no later
+broadcast wakes it, not even that of its own probe. The probe still runs and
+broadcasts the counter, as it does when its context wakes from another
+update.
+
+Work requests decoded before the cancel still leave, in task-address order
+and ahead of every work request of a later START of the same context. These
+are a WAIT context's SEND and RECV tasks ahead of its WAIT and a DONE
+context's last task. Nothing else of the cancelled run changes the context
+after the cancel or after a START that follows it.
+
+A CANCEL with payload words changes nothing. After its last word the
+context's status is read, as for the busy check of START, and the answer is
+CONTEXT_BUSY when it shows RUN and BAD_LENGTH otherwise.
+
 Where requests meet
 -------------------
 
@@ -347,6 +401,28 @@ Where requests meet
        met, in the same cycle.
    * - Two work requests from one context
      - Leave in task-address order.
+   * - A wake and a CANCEL of one context at one edge (release 1.2)
+     - The wake wins. The context becomes RUN, or DONE if its WAIT was at
+       the last address, and the CANCEL is refused with CONTEXT_BUSY.
+   * - CANCEL of a WAIT context whose probe is still queued in a busy bank
+       (release 1.2)
+     - The CANCEL is accepted and the context stays IDLE. The probe still
+       runs and broadcasts the counter, and its broadcast does not wake the
+       cancelled context.
+   * - An accepted START and then CANCEL of the same context, back to back
+       (release 1.2)
+     - The CANCEL finds the context RUN and is refused with CONTEXT_BUSY.
+   * - An accepted CANCEL and then START of the same context, back to back
+       (release 1.2)
+     - START is accepted, because its busy check reads the context after the
+       cancel's edge.
+   * - An accepted CANCEL and then READ_STATUS of the lane, back to back
+       (release 1.2)
+     - The cancelled context's word is all zero.
+   * - CANCEL of a WAIT context whose SEND or RECV work requests from ahead
+       of its WAIT are still queued (release 1.2)
+     - The CANCEL is accepted. The queued requests leave in task-address
+       order, ahead of every work request of a later START of the context.
 
 Reset
 -----
@@ -409,3 +485,11 @@ shifted bit, so a bit arrives at ``scan_out[k]`` inverted once for each flop
 in chain k. In RTL ``scan_in`` is unused and ``scan_out`` is 0, because the
 chains are stitched after placement. ``scan_en`` must be low in functional
 and MBIST operation.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds request kind 6, CANCEL (see `Cancel`_), and BAD_KIND now
+means a kind other than 1 to 6. The rows marked release 1.2 in the tables
+above are new. Release 1.1 has no kind 6 and answers it BAD_KIND, in MBIST
+mode too. Ports, timing, reset and the other kinds are unchanged.

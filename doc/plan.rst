@@ -622,3 +622,106 @@ It stalls a WAIT's decode while the lane's probe register is full instead of
 keeping a pending bit per context. Liveness was not checked beyond the
 deadlock test. *Counter and wake protocol models* (``model/README.rst``),
 section What is left out, gives the detail and the run times.
+
+Functional ECO for release 1.2
+------------------------------
+
+A context whose peer has failed waits for ever, and in release 1.1 only an
+array reset frees it, which loses every context, queued event, work request
+and counter. Release 1.2 adds request kind 6, CANCEL, which returns a WAIT or
+DONE context to IDLE and refuses a RUN one with CONTEXT_BUSY. The packet,
+its checks and its effects are specified in *Interface*, section Cancel. We
+make the change as a functional ECO on release 1.1's signed-off database and
+keep the rest of that layout as it is.
+
+Path to the lanes
+~~~~~~~~~~~~~~~~~
+
+The loader sends CANCEL on the START bus with one more bit
+(``start_cancel``). It therefore stays in order with START and the task
+writes, and a CANCEL right behind a START of the same context finds it
+started. ``start_valid`` stays low in a cancel's bus cycle, so the START
+logic of the lanes is left as it was. A CANCEL with payload words is not
+sent to the lane at all. The loader sees the wrong length at the header,
+drops the payload and then reads the context's status word on the query
+bus, as the busy check of START does, and answers CONTEXT_BUSY for a RUN
+context and BAD_LENGTH otherwise. A status read changes nothing.
+
+The lane decides, not the loader. The loader's status snapshot, which the
+busy check of START uses, can be cycles old, and a WAIT context can wake in
+between. At the edge where it applies the cancel, the lane reads the
+context's state and the wake bit that the matcher registers for that edge.
+A RUN context, or a WAIT context whose wake bit is set, is refused, so a wake
+at that edge wins. Any other WAIT or DONE context goes IDLE with ``passed``,
+``woken`` and ``next_known`` cleared, and an IDLE context is left as it is.
+The context update takes START first, then CANCEL, then the arm, then the
+rest. Each lane registers its verdict (``cancel_done``, ``cancel_busy``,
+reset to 0), the top ORs the lanes' verdicts, and the loader builds the
+response from them. The response is pushed only after the verdict is back,
+and the next header is taken after that, so the busy check of a START and a
+READ_STATUS behind a CANCEL both read the state after the cancel's edge.
+
+The matcher gets a disarm input. At the cancel's edge the context's armed
+bit is cleared and a wake registered at that edge is dropped, so no later
+broadcast wakes the context, not even that of its own probe still queued in
+a busy bank. The probe still runs and broadcasts. Work requests already in
+the issue queue leave unchanged and in order. A next-opcode note that lands
+on an IDLE context is ignored, because a note picked by the peek in the
+cycle of the cancel lands one edge after it.
+
+The context table, the matcher's armed and wake registers and the verdict
+registers run on the free clock, and CANCEL changes no clock-gate enable.
+A lane whose contexts all wait, with every gated clock idle, still takes a
+CANCEL. In MBIST mode the loader refuses CANCEL with MBIST_MODE before
+anything reaches a lane.
+
+Making the ECO
+~~~~~~~~~~~~~~
+
+Release 1.1's ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/``
+stay as they are. The change lives in ``eco/`` as patches, which
+``make eco-source`` applies to a copy under ``build/eco/src``, failing on
+any fuzz or offset. The ECO script starts from release 1.1's final database
+as ``make`` rebuilds it and writes flow variant ``cancel``:
+
+* The patched copy is synthesized with release 1.1's settings.
+* New logic is spliced in only where it departs from the database's, and
+  release 1.1's sized and buffered gates stay on the rest of each cone. A
+  whole cone copied from a fresh synthesis would undo the closure of the
+  loader's input paths (650 ps of input delay) and of the lane's paths from
+  the task SRAMs.
+* New instances get the prefix ``eco_``, and gates left dead are removed.
+* Filler is removed only where new cells go, and the new cells are placed
+  with every other instance locked.
+* Setup is repaired by sizing and buffering ``eco_`` cells only, and setup
+  and hold are judged at this placement, before routing.
+* Each new flop gets the gated clock that it has in the patched netlist, on
+  a leaf of that tree chosen by arrival, with a cap on the loads added to a
+  leaf. Clock-gate enable pins count among the changed endpoints. Skew is
+  measured again, because release 1.1 leaves 7 ps under the 80 ps target.
+* New scan flops join the ends of the shortest chains.
+* Global route runs incrementally, then detailed route, release 1.1's hold
+  and slew ECO, fill and GDS.
+
+The ECO has its own sign-off configuration, ``signoff/coe_array_cancel.toml``.
+It judges variant ``cancel``, proves the database equivalent to the patched
+netlist and has a frozen table against release 1.1's final database.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``+test=cancel`` runs on the RTL and on the synthesized and ECO netlists.
+  It covers CANCEL in every state, a wake at the cancel's edge, a CANCEL
+  with payload words on a RUN and on a WAIT context, START and CANCEL in
+  both orders at the shortest gap, READ_STATUS after a CANCEL, queued work
+  requests ahead of a cancelled WAIT, a lane whose contexts all wait, and
+  MBIST mode.
+* ``make model`` runs the message model with CANCEL added, and a context
+  pipeline model of one lane with two contexts, cycle by cycle, with only
+  the stalls and bypasses that *Interface* states. It checks that no fetch,
+  note or arm of the old schedule changes the context after the cancel or
+  after a START that follows it. Its bad variant, a note or arm that ignores
+  the cancel, must be caught, and its counterexamples become bench cases.
+* The ECO's setup and hold at placement and at sign-off, the frozen check
+  and the clock report in every mode complete the cover. The review rows
+  are in *Design review*, section CANCEL functional ECO.

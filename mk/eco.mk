@@ -1,0 +1,64 @@
+# FUNCTIONAL ECO OF RELEASE 1.2 (CANCEL)
+# The patches in eco/ are applied to a copy of rtl/, tb/ and model/ under
+# build/eco/src. A patch that needs fuzz or an offset stops the build, since
+# it was written against other sources.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/ref_model.patch eco/model.patch
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  [ -s $$patch ] || continue; \
+	  patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_SRC)/patch.log 2>&1 || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	  if grep -q -i "offset\|fuzz" $(ECO_SRC)/patch.log; then cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; fi; \
+	  cat $(ECO_SRC)/patch.log; \
+	done
+	cp eco/model/*.m $(ECO_SRC)/model/ 2>/dev/null || true
+
+# Synthesis of the patched copy with release 1.1's settings. Its netlist is
+# the ECO's files.synth and the source of the spliced gates.
+ECO_SYNTH_VARIANT := cancel_synth
+ECO_RTL = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(FLOW_RTL))
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	rm -rf $(FLOW_WORK)/results/asap7/coe_array/$(ECO_SYNTH_VARIANT) $(FLOW_WORK)/logs/asap7/coe_array/$(ECO_SYNTH_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO_SYNTH_VARIANT) FLOW_RTL="$(ECO_RTL)" synth
+
+# Functional patch: the gates that the new netlist needs where its logic
+# departs from release 1.1's final database, proved equal at every endpoint.
+ECO_START   := $(FLOW_WORK)/results/asap7/coe_array/$(FINAL_VARIANT)
+ECO_SPLICE  := build/eco/splice
+ECO_LIBERTY  = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
+
+.PHONY: eco-splice
+eco-splice:
+	rm -rf $(ECO_SPLICE)
+	mkdir -p $(ECO_SPLICE)
+	python3 flow/eco_splice.py $(ECO_START)/6_final.v \
+	  $(FLOW_WORK)/results/asap7/coe_array/$(ECO_SYNTH_VARIANT)/1_2_yosys.v $(ECO_SPLICE) $(ECO_LIBERTY)
+
+# Flow variant cancel_route holds the spliced, placed and routed database;
+# the hold and slew ECO then makes variant cancel from it.
+CANCEL_ROUTE   := cancel_route
+CANCEL_VARIANT := cancel
+CANCEL_STOP    ?= route
+CANCEL_ARGS     = COE_SPLICE=$(CURDIR)/$(ECO_SPLICE)/splice.txt COE_CANCEL_STOP=$(CANCEL_STOP) \
+	COE_SCAN_CHAINS=$(ECO_START)/coe_array.scan_chains COE_LEAF_CAP=2 COE_LEAF_RADIUS=25 \
+	COE_CANCEL_SETUP_MARGIN=20
+
+.PHONY: cancel-route cancel
+cancel-route:
+	rm -rf $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)
+	mkdir -p $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)
+	cp $(ECO_START)/6_final.odb $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)/5_eco_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)/5_eco_0_start.sdc
+	cp $(FLOW_WORK)/results/asap7/coe_array/$(ECO_SYNTH_VARIANT)/1_2_yosys.v $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)/
+	$(ORFS) FLOW_VARIANT=$(CANCEL_ROUTE) $(CANCEL_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/cancel_eco.tcl RUN_LOG_NAME_STEM=5_eco_cancel
+
+cancel: cancel-route
+	$(MAKE) eco ECO_FROM=$(CANCEL_ROUTE) ECO_VARIANT=$(CANCEL_VARIANT)
+	$(MAKE) finish FLOW_VARIANT=$(CANCEL_VARIANT)
