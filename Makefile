@@ -80,3 +80,4 @@ pictures:
 include mk/project.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/eco_model.mk

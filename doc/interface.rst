@@ -411,7 +411,11 @@ Where requests meet
        cancelled context.
    * - An accepted START and then CANCEL of the same context, back to back
        (release 1.2)
-     - The CANCEL finds the context RUN and is refused with CONTEXT_BUSY.
+     - The CANCEL is judged on the state that the START left, never on the
+       IDLE state before it. A context that is still running is refused
+       with CONTEXT_BUSY. A schedule whose first task is a WAIT can arm in
+       the three edges between the two, and the CANCEL then finds it WAIT
+       and returns it to IDLE with OK.
    * - An accepted CANCEL and then START of the same context, back to back
        (release 1.2)
      - START is accepted, because its busy check reads the context after the

@@ -20,6 +20,10 @@ import numpy as np
 WORDS = 512              # 32,768 patterns
 MAX_ROUNDS = 6
 INVERTER = "INVx1_ASAP7_75t_R"
+AND_GATE = "AND2x2_ASAP7_75t_R"
+OR_GATE = "OR2x2_ASAP7_75t_R"
+MUX_GATE = "AO22x1_ASAP7_75t_R"
+OVERRIDE_DEPTH = 6
 COUNTER_EXAMPLES = []
 SEED = 1250
 ECO_PREFIX = "eco_"
@@ -509,7 +513,8 @@ def main():
         value_new = simulate(new, functions, 0)
         commands = splice(database, new, value_db, value_new, fresh, changed, added)
         gates = sum(1 for line in commands if line.startswith("cell "))
-        say(f"round {round_number}: {len(COUNTER_EXAMPLES)} counterexamples, gates copied {gates}, flops added {len(added)}")
+        overrides = [line for line in commands if line.startswith("# overrides")][0].split()[-1]
+        say(f"round {round_number}: {len(COUNTER_EXAMPLES)} counterexamples, gates copied {gates}, flops added {len(added)}, endpoints by override {overrides}")
         spliced = apply_splice(database, commands)
         different = prove(spliced, new, out_folder, f"round{round_number}", liberty, say)
         if not different:
@@ -606,10 +611,83 @@ def splice(database, new, value_db, value_new, fresh, changed, added):
                 commands.append(f"clock {name} {clock_source(new, net)}")
                 continue
             commands.append(f"pin {name} {pin} {copy(net)}")
+    def gate(master, pins, output_pin="Y"):
+        counter[0] += 1
+        instance = f"{ECO_PREFIX}{counter[0]}"
+        output = f"{ECO_PREFIX}net_{counter[0]}"
+        commands.append(f"cell {instance} {master}")
+        commands.append(f"net {output}")
+        commands.append(f"pin {instance} {output_pin} {output}")
+        for pin, source in pins.items():
+            commands.append(f"pin {instance} {pin} {source}")
+        return output
+
+    overrides = 0
     for db_name, pin, net in changed:
+        db_master, db_connections = database.instances[db_name]
+        old_net = db_connections[pin]
+        override = find_override(new, net, value_new, value_db[old_net],
+                                 value_db.get(db_connections.get("QN")))
         commands.append(f"disconnect {db_name} {pin}")
-        commands.append(f"pin {db_name} {pin} {copy(net)}")
+        if override is None:
+            commands.append(f"pin {db_name} {pin} {copy(net)}")
+            continue
+        overrides += 1
+        condition, inverted, hold = override
+        condition = copy(condition)
+        if inverted:
+            condition = gate(INVERTER, {"A": condition})
+        if hold == "zero":
+            keep = gate(INVERTER, {"A": condition})
+            result = gate(AND_GATE, {"A": old_net, "B": keep})
+        elif hold == "one":
+            result = gate(OR_GATE, {"A": old_net, "B": condition})
+        else:
+            keep = gate(INVERTER, {"A": condition})
+            stored = gate(INVERTER, {"A": db_connections["QN"]})
+            result = gate(MUX_GATE, {"A1": condition, "A2": stored, "B1": keep, "B2": old_net})
+        commands.append(f"pin {db_name} {pin} {result}")
+    commands.append(f"# overrides {overrides}")
     return commands
+
+
+# OVERRIDES
+# Where the new next state equals the old one except under one condition,
+# and under it is 0, 1 or the register's own value, the old cone is kept
+# whole and one gate at the register overrides it. Only the condition is
+# copied, so release 1.1's sized paths into the register stay as they were.
+def find_override(new, net, value_new, old_words, own_qn):
+    difference = value_new[net] ^ old_words
+    if not difference.any():
+        return None
+    holds = [("zero", np.zeros_like(old_words)), ("one", ~np.zeros_like(old_words))]
+    if own_qn is not None:
+        holds.append(("own", ~own_qn))
+    seen = set()
+    frontier = [net]
+    for depth in range(OVERRIDE_DEPTH):
+        following = []
+        for candidate in frontier:
+            driver = new.driver.get(candidate)
+            if driver is None:
+                continue
+            master, connections = new.instances[driver[0]]
+            if new.sequential(master):
+                continue
+            for pin, source in connections.items():
+                if new.is_output(master, pin) or source in seen or source.startswith("CONST"):
+                    continue
+                seen.add(source)
+                following.append(source)
+                words = value_new[source]
+                for inverted, condition in ((False, words), (True, ~words)):
+                    if (difference & ~condition).any():
+                        continue
+                    for hold, hold_words in holds:
+                        if not ((value_new[net] ^ hold_words) & condition).any():
+                            return source, inverted, hold
+        frontier = following
+    return None
 
 
 def counterexample(gate_design, gold_design, folder, key, liberty):

@@ -48,7 +48,7 @@ CANCEL_VARIANT := cancel
 CANCEL_STOP    ?= route
 CANCEL_ARGS     = COE_SPLICE=$(CURDIR)/$(ECO_SPLICE)/splice.txt COE_CANCEL_STOP=$(CANCEL_STOP) \
 	COE_SCAN_CHAINS=$(ECO_START)/coe_array.scan_chains COE_LEAF_CAP=2 COE_LEAF_RADIUS=25 \
-	COE_CANCEL_SETUP_MARGIN=20
+	COE_CANCEL_SETUP_MARGIN=20 COE_HOLD_CELL=BUFx2_ASAP7_75t_R
 
 .PHONY: cancel-route cancel
 cancel-route:
@@ -62,3 +62,42 @@ cancel-route:
 cancel: cancel-route
 	$(MAKE) eco ECO_FROM=$(CANCEL_ROUTE) ECO_VARIANT=$(CANCEL_VARIANT)
 	$(MAKE) finish FLOW_VARIANT=$(CANCEL_VARIANT)
+
+# The ECO's bench on the patched copy, run by make ci beside release 1.1's.
+.PHONY: cancel-bench ci-cancel-bench
+cancel-bench: eco-source
+	signoff run signoff/coe_array_cancel.toml --only lock,design,bench --out build/signoff/cancel_bench
+
+CI_STEPS += cancel-bench
+ci-cancel-bench:
+	$(call ci_step,$(CI_MAKE) cancel-bench,cancel-bench)
+
+# The exceptions of the ECO's frozen check come from the changes that the
+# ECO recorded. The committed list must equal the one of this build.
+CANCEL_FROZEN := signoff/coe_array_cancel.frozen.toml
+
+.PHONY: cancel-frozen
+cancel-frozen:
+	python3 flow/cancel_frozen.py $(FLOW_WORK)/reports/asap7/coe_array/$(CANCEL_ROUTE)/cancel_changes.txt build/eco/frozen.toml
+	cmp build/eco/frozen.toml $(CANCEL_FROZEN) || { echo "$(CANCEL_FROZEN) differs from this build's changes (build/eco/frozen.toml)"; exit 1; }
+
+# SIGN-OFF OF THE ECO
+# After release 1.1's sign-off: the patched copy, its synthesis, the splice,
+# the ECO variant and its final stage, then the sign-off command and our own
+# checks on the ECO database.
+CANCEL_RESULTS := build/flow/results/asap7/coe_array/$(CANCEL_VARIANT)
+
+.PHONY: signoff-cancel
+signoff-cancel:
+	$(MAKE) eco-synth
+	$(MAKE) eco-splice
+	$(MAKE) cancel
+	status=0; \
+	$(MAKE) cancel-frozen || status=1; \
+	signoff run signoff/coe_array_cancel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D variant=$(CANCEL_VARIANT) --out build/signoff/coe_array_cancel || status=1; \
+	$(MAKE) check-floorplan PLACED_ODB=$(CANCEL_RESULTS)/6_final.odb || status=1; \
+	X_RTL_DIR=$(ECO_SRC)/rtl X_WORK=build/checks/x_cancel tests/x_after_reset/run.sh || status=1; \
+	$(MAKE) scan-flush CHECK_RESULTS=$(CANCEL_RESULTS) SCAN_ODB=$(CANCEL_RESULTS)/6_final.odb SCAN_WORK=build/checks/scan_cancel || status=1; \
+	$(MAKE) counts COUNT_ODB=$(CANCEL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) clock-report CTS_ODB=$(CANCEL_RESULTS)/6_final.odb CLOCK_SPEF=$(CANCEL_RESULTS)/6_final.spef || status=1; \
+	exit $$status

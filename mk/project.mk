@@ -175,7 +175,10 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) place cts grt route finish
-	$(MAKE) signoff-eco
+	status=0; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-cancel || status=1; \
+	exit $$status
 
 # The part of make signoff after detailed routing: the ECO on the routed base
 # database, its final stage, the sign-off command and our own checks.
