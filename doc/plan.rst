@@ -649,8 +649,10 @@ context and BAD_LENGTH otherwise. A status read changes nothing.
 
 The lane decides, not the loader. The loader's status snapshot, which the
 busy check of START uses, can be cycles old, and a WAIT context can wake in
-between. At the edge where it applies the cancel, the lane reads the
-context's state and the wake bit that the matcher registers for that edge.
+between. The START bus crosses the die, so the lane first registers the
+request beside its context table (``cancel_hit``, ``cancel_ctx``) and
+applies it one edge later. At that edge it reads the context's state and the
+wake bit that the matcher registers for that edge.
 A RUN context, or a WAIT context whose wake bit is set, is refused, so a wake
 at that edge wins. Any other WAIT or DONE context goes IDLE with ``passed``,
 ``woken`` and ``next_known`` cleared, and an IDLE context is left as it is.

@@ -179,16 +179,15 @@ diff -ru a/rtl/coe_lane.v b/rtl/coe_lane.v
    input  wire         sq_valid,
    input  wire [3:0]   sq_lane,
    input  wire [2:0]   sq_ctx,
-@@ -53,6 +56,8 @@
+@@ -53,6 +56,7 @@
    integer m;
    integer n;
    integer p;
 +  integer q;
-+  integer r;
  
    // CONTEXT TABLE
    reg  [15:0] state;
-@@ -95,9 +100,11 @@
+@@ -95,10 +99,28 @@
    wire [127:0] request = {hi_rdata[63:26], tag, lo_rdata[57:0]};
    localparam [127:0] LANE_FIELD = {38'd0, 17'd0, LANE, 11'd0, 58'd0};
  
@@ -196,12 +195,29 @@ diff -ru a/rtl/coe_lane.v b/rtl/coe_lane.v
 +  // START AND CANCEL
    wire       start_hit = start_valid & (start_lane == LANE);
    wire [7:0] start_onehot = {8{start_hit}} & (8'b1 << start_ctx);
-+  wire       cancel_hit = start_cancel & (start_lane == LANE);
-+  wire [7:0] cancel_onehot = {8{cancel_hit}} & (8'b1 << start_ctx);
  
++  // The START bus crosses the die, so a cancel is registered here first and
++  // decided one edge later, beside the context table.
++  reg        cancel_hit;
++  reg  [2:0] cancel_ctx;
++  wire [7:0] cancel_onehot = {8{cancel_hit}} & (8'b1 << cancel_ctx);
++
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      cancel_hit <= 1'b0;
++    end else begin
++      cancel_hit <= start_cancel & (start_lane == LANE);
++    end
++  end
++
++  always @(posedge clk) begin
++    cancel_ctx <= start_ctx;
++  end
++
    // CREDITS
    reg  [1:0] credit;
-@@ -222,6 +229,47 @@
+   reg        pop_q;
+@@ -222,6 +244,37 @@
      end
    end
  
@@ -236,50 +252,29 @@ diff -ru a/rtl/coe_lane.v b/rtl/coe_lane.v
 +    end
 +  end
 +
-+  // A note picked in the cycle of a cancel lands one edge after it, on an
-+  // IDLE context, and is dropped there.
-+  reg  [7:0] note_live;
-+
-+  always @* begin
-+    for (r = 0; r < 8; r = r + 1) begin
-+      note_live[r] = note_onehot[r] & (state[2*r +: 2] != ST_IDLE);
-+    end
-+  end
-+
    // CONTEXT UPDATE
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -238,6 +286,11 @@
-           passed[k] <= 1'b0;
-           woken[k] <= 1'b0;
-           next_known[k] <= 1'b0;
-+        end else if (drop_onehot[k]) begin
-+          state[2*k +: 2] <= ST_IDLE;
-+          passed[k] <= 1'b0;
-+          woken[k] <= 1'b0;
-+          next_known[k] <= 1'b0;
-         end else if (arm_onehot[k]) begin
-           state[2*k +: 2] <= ST_WAIT;
-           passed[k] <= fs_at_last;
-@@ -253,7 +306,7 @@
-             state[2*k +: 2] <= ST_DONE;
-           end
-           woken[k] <= (wake[k] | woken[k]) & ~passed[k] & ~fetch_onehot[k];
--          if (note_onehot[k]) begin
-+          if (note_live[k]) begin
+@@ -257,6 +310,18 @@
              next_known[k] <= 1'b1;
            end
          end
-@@ -271,7 +324,7 @@
-       end else if (fetch_onehot[m]) begin
-         task_addr[8*m +: 8] <= task_addr[8*m +: 8] + 8'd1;
-       end
--      if (note_onehot[m]) begin
-+      if (note_live[m]) begin
-         next_wait[m] <= fs_is_wait;
++
++        // A cancel never meets a START or an arm of its context at one
++        // edge, so it is applied last, over the update above. An IDLE
++        // context keeps no next-opcode note, which drops a late one.
++        if (drop_onehot[k]) begin
++          state[2*k +: 2] <= ST_IDLE;
++          passed[k] <= 1'b0;
++          woken[k] <= 1'b0;
++        end
++        if (drop_onehot[k] | (state[2*k +: 2] == ST_IDLE)) begin
++          next_known[k] <= 1'b0;
++        end
        end
      end
-@@ -288,6 +341,7 @@
+   end
+@@ -288,6 +353,7 @@
      .bc_index      (bc_index),
      .bc_value      (bc_value),
      .arm           (arm_onehot),
@@ -310,7 +305,7 @@ diff -ru a/rtl/coe_wake_matcher.v b/rtl/coe_wake_matcher.v
      end else begin
 -      armed <= (armed & ~match) | arm;
 -      wake  <= match;
-+      armed <= (armed & ~match & ~disarm) | arm;
++      armed <= ((armed & ~match) | arm) & ~disarm;
 +      wake  <= match & ~disarm;
      end
    end

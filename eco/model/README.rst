@@ -44,11 +44,14 @@ counted from the edge at which the header is taken.
 Packet    Status read                   Applied       Next header
 ========  ============================  ============  ===========
 START     in the cycle after edge 1     edge 4        edge 5
-CANCEL    none                          edge 2        edge 5
+CANCEL    none                          edge 3        edge 6
 ========  ============================  ============  ===========
 
-A START therefore follows an accepted CANCEL by 7 edges at the least, and a
-CANCEL follows a START by 3.
+The lane registers a cancel request before it decides, so a CANCEL is
+applied at edge 3. The model takes the next header at edge 5 after either
+packet, one edge sooner than the loader does after a CANCEL, which only adds
+cases. A START therefore follows an accepted CANCEL by 6 edges at the least
+in the model (7 in the RTL), and a CANCEL follows a START by 4.
 
 Every fetch, note and matcher entry carries a ghost bit that is set when a
 cancel or a START of its context comes before it lands. The model checks
@@ -131,7 +134,7 @@ adding a temporary error at each and seeing it reported: a drop of a WAIT and
 of a DONE context, a cancel refused for a registered wake, a note landing at
 the cancel's edge and one landing a cycle later on the IDLE context, and a
 WAIT armed again after CANCEL and START. A note still in flight when a START
-lands on an IDLE context was not reached, as the gap of 7 edges leads one to
+lands on an IDLE context was not reached, as the gap of at least 6 edges leads one to
 expect. In the same way the patched message model reaches the probe of a
 cancelled wait broadcasting a value that meets its threshold while the
 context is IDLE, and context 1 arming on B again while the probe of its

@@ -148,7 +148,7 @@ ruleset kind : Pick; pick : Context; match0 : boolean; match1 : boolean;
         error "START lands on a context that left IDLE or DONE after its status read";
       end;
     end;
-    if loader.packet = CANCEL & loader.step = 1 then
+    if loader.packet = CANCEL & loader.step = 2 then
       x := loader.context;
       if old[x].state = DONE
          | old[x].state = WAIT & !(CANCEL_SEES_WAKE & matcher[x].wake) then
