@@ -2,8 +2,9 @@
 # Splices the patch that flow/eco_splice.py derived (COE_SPLICE) into
 # release 1.1's final database, places the new cells with every other
 # instance locked, clocks and stitches the new flops, repairs timing on the
-# new cells only and, unless COE_CANCEL_STOP is place, routes the changed
-# nets. Edits are made inside the incremental global-route window.
+# new cells only and saves the placed database with the list of nets whose
+# pins changed or moved. flow/cancel_route.tcl routes those nets in a
+# session of its own, so that a route can be run again from this database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_0_start.odb 5_eco_0_start.sdc
 set_propagated_clock [all_clocks]
@@ -11,7 +12,6 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]
-set stop $::env(COE_CANCEL_STOP)
 set report_dir $::env(REPORTS_DIR)
 set dbu [$block getDbUnitsPerMicron]
 set eco_log [open $report_dir/cancel_eco.log w]
@@ -53,9 +53,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$stop ne "place"} {
-  global_route -start_incremental
-}
 
 # SPLICE
 set touched [dict create]
@@ -157,9 +154,13 @@ while {$again} {
     }
     lappend removed_gates "$name [$master getName]"
     odb::dbInst_destroy $inst
+    # These nets lose their wires here and are deleted by
+    # flow/cancel_route.tcl, ahead of its incremental route.
     foreach net $outputs {
       dict unset touched [$net getName]
-      odb::dbNet_destroy $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     set again 1
   }
@@ -540,6 +541,8 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+set scan_hop [expr {30 * $dbu}]
+set scan_buffers 0
 foreach flop $new_flops {
   set shortest ""
   dict for {chain info} $chains {
@@ -565,13 +568,46 @@ foreach flop $new_flops {
   set out_port [$block findBTerm [dict get $chains $best out]]
   set tail_net [$out_port getNet]
   set last [$block findInst [lindex [dict get $chains $best members] end]]
-  [$flop findITerm SI] connect $tail_net
-  [$flop findITerm SE] connect [[$last findITerm SE] getNet]
+
+  # A long hop from the chain's last flop gets a buffer half way
+  lassign [$last getLocation] last_x last_y
+  if {abs($last_x - $flop_x) + abs($last_y - $flop_y) > $scan_hop} {
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(COE_HOLD_CELL)] eco_scan_$scan_buffers]
+    set hop_net [odb::dbNet_create $block eco_scan_net_$scan_buffers]
+    dict set new_names eco_scan_$scan_buffers 1
+    incr scan_buffers
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm Y] connect $hop_net
+    $buffer setLocation [expr {($last_x + $flop_x) / 2}] [expr {($last_y + $flop_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$flop findITerm SI] connect $hop_net
+  } else {
+    [$flop findITerm SI] connect $tail_net
+  }
+
+  # Scan enable comes from the nearest scan flop's branch
+  set nearest ""
+  foreach other [$block getInsts] {
+    if {$other eq $flop || ![string match SDFH* [[$other getMaster] getName]]} {
+      continue
+    }
+    set enable [[$other findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $enable
+      set nearest_distance $distance
+    }
+  }
+  [$flop findITerm SE] connect $nearest
   $out_port disconnect
   $out_port connect [[$flop findITerm QN] getNet]
   dict set touched [$tail_net getName] 1
   dict set touched [[[$flop findITerm QN] getNet] getName] 1
-  dict set touched [[[$last findITerm SE] getNet] getName] 1
+  dict set touched [$nearest getName] 1
   dict with chains $best {
     lappend members [$flop getName]
   }
@@ -596,11 +632,14 @@ foreach chain $order {
 close $handle
 
 # TIMING REPAIR ON NEW CELLS
-# Every instance and net of release 1.1 is held, so sizing and buffering
-# reach only the new cells and the nets that they drive.
+# Only nets driven by new cells may be buffered. The resizer cannot buffer in
+# front of a held instance, so instances are left free, and any release 1.1
+# cell that it sizes goes back to its own master afterwards: slew and setup
+# are mended by sizing and buffering new cells only.
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
-    $inst setDoNotTouch 1
+    dict set start_masters [$inst getName] [$inst getMaster]
   }
 }
 foreach net [$block getNets] {
@@ -621,22 +660,41 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# The resizer cannot put a buffer in front of a held pin, so setup is
-# repaired by sizing the new cells, and hold by delay buffers of our own
-# between a new driver and the held register pin that it feeds.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
   -setup_margin $::env(COE_CANCEL_SETUP_MARGIN)
 
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+set restored 0
+dict for {name master} $start_masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr restored
+  }
 }
+coe_log "ECO repair: $restored release 1.1 cells set back to their own masters"
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+
+# Cells that the repair added take the ECO prefix too
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_names $name] && ![dict exists $new_names $name]} {
+    $inst rename eco_rsz_$repaired
+    dict set new_names eco_rsz_$repaired 1
+    incr repaired
+  }
+}
+coe_log "ECO repair: $repaired cells added"
+coe_legalize
+estimate_parasitics -placement
 
 set hold_master [$db findMaster $::env(COE_HOLD_CELL)]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -680,23 +738,6 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# Cells that the repair added take the ECO prefix too
-set repaired 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_names $name] && ![dict exists $new_names $name]} {
-    $inst rename eco_rsz_$repaired
-    dict set new_names eco_rsz_$repaired 1
-    incr repaired
-  }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-coe_log "ECO repair: $repaired cells added"
 coe_legalize
 
 estimate_parasitics -placement
@@ -712,6 +753,9 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 set removed_fill [coe_restore_fill]
 coe_log "ECO filler removed: [llength $removed_fill] of [llength $fillers]"
 
+# Supply pins of new cells and of the filler put back
+global_connect
+
 # RECORD
 set handle [open $report_dir/cancel_changes.txt w]
 foreach line $removed_gates {
@@ -726,16 +770,8 @@ foreach flop $new_flops {
 puts $handle "added_cells [dict size $new_names]"
 close $handle
 
-write_db $::env(RESULTS_DIR)/5_eco_1_place.odb
-write_sdc $::env(RESULTS_DIR)/5_eco_1_place.sdc
-if {$stop eq "place"} {
-  exit
-}
-
-# ROUTING
-# Wires go only on nets whose pins changed or moved: every net of a new
-# cell, the nets that lost a load or a driver, and the clock and scan nets
-# that gained pins.
+# Nets whose pins changed or moved: every net of a new cell, the nets that
+# lost a load or a driver, and the clock and scan nets that gained pins.
 foreach inst [$block getInsts] {
   if {[dict exists $new_names [$inst getName]]} {
     foreach iterm [$inst getITerms] {
@@ -745,25 +781,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+set handle [open $::env(RESULTS_DIR)/cancel_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $handle $name
 }
-coe_log "ECO nets to route: $rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/cancel_congestion.rpt
+close $handle
+coe_log "ECO nets whose pins changed or moved: [dict size $touched]"
 
-detailed_route -output_drc $report_dir/cancel_route_drc.rpt -output_maze $::env(RESULTS_DIR)/cancel_maze.log \
-  -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_eco_1_place.odb
+write_sdc $::env(RESULTS_DIR)/5_eco_1_place.sdc
 close $eco_log

@@ -43,21 +43,48 @@ eco-splice:
 
 # Flow variant cancel_route holds the spliced, placed and routed database;
 # the hold and slew ECO then makes variant cancel from it.
+# flow/cancel_eco.tcl splices and places (5_eco_1_place.odb), and
+# flow/cancel_route.tcl routes the changed nets from that database. When the
+# router stops on a pin without access points (DRT-1231), the pin goes into
+# cancel_extra_pins.txt and the route runs again, at most CANCEL_TRIES times.
 CANCEL_ROUTE   := cancel_route
 CANCEL_VARIANT := cancel
 CANCEL_STOP    ?= route
-CANCEL_ARGS     = COE_SPLICE=$(CURDIR)/$(ECO_SPLICE)/splice.txt COE_CANCEL_STOP=$(CANCEL_STOP) \
+CANCEL_TRIES   ?= 4
+CANCEL_ARGS     = COE_SPLICE=$(CURDIR)/$(ECO_SPLICE)/splice.txt \
 	COE_SCAN_CHAINS=$(ECO_START)/coe_array.scan_chains COE_LEAF_CAP=2 COE_LEAF_RADIUS=25 \
-	COE_CANCEL_SETUP_MARGIN=20 COE_HOLD_CELL=BUFx2_ASAP7_75t_R
+	COE_CANCEL_SETUP_MARGIN=20 COE_HOLD_CELL=BUFx2_ASAP7_75t_R COE_CANCEL_REROUTE=$(CANCEL_REROUTE) \
+	NUM_CORES=$(CANCEL_CORES)
+# changed: only the nets whose pins changed or moved lose their wires; all:
+# every signal net is routed again. The ECO runs on 12 threads, a fixed count
+# so that it repeats exactly.
+CANCEL_REROUTE ?= changed
+CANCEL_CORES   ?= 12
+CANCEL_DIR      = $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)
+CANCEL_LOGS     = $(FLOW_WORK)/logs/asap7/coe_array/$(CANCEL_ROUTE)
 
-.PHONY: cancel-route cancel
-cancel-route:
-	rm -rf $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)
-	mkdir -p $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)
-	cp $(ECO_START)/6_final.odb $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)/5_eco_0_start.odb
-	cp $(ECO_START)/6_final.sdc $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)/5_eco_0_start.sdc
-	cp $(FLOW_WORK)/results/asap7/coe_array/$(ECO_SYNTH_VARIANT)/1_2_yosys.v $(FLOW_WORK)/results/asap7/coe_array/$(CANCEL_ROUTE)/
+.PHONY: cancel-route cancel-place cancel-route-only cancel
+cancel-route: cancel-place
+	if [ "$(CANCEL_STOP)" != place ]; then $(MAKE) cancel-route-only; fi
+
+cancel-place:
+	rm -rf $(CANCEL_DIR) $(CANCEL_LOGS)
+	mkdir -p $(CANCEL_DIR)
+	cp $(ECO_START)/6_final.odb $(CANCEL_DIR)/5_eco_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(CANCEL_DIR)/5_eco_0_start.sdc
+	cp $(FLOW_WORK)/results/asap7/coe_array/$(ECO_SYNTH_VARIANT)/1_2_yosys.v $(CANCEL_DIR)/
 	$(ORFS) FLOW_VARIANT=$(CANCEL_ROUTE) $(CANCEL_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/cancel_eco.tcl RUN_LOG_NAME_STEM=5_eco_cancel
+
+cancel-route-only:
+	rm -f $(CANCEL_DIR)/cancel_extra_pins.txt $(CANCEL_DIR)/5_route.odb
+	for try in $$(seq 1 $(CANCEL_TRIES)); do \
+	  if $(ORFS) FLOW_VARIANT=$(CANCEL_ROUTE) $(CANCEL_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/cancel_route.tcl RUN_LOG_NAME_STEM=5_eco_cancel_route_$$try; then exit 0; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(CANCEL_LOGS)/5_eco_cancel_route_$$try.log); \
+	  if [ -z "$$pins" ]; then echo "ECO route try $$try failed, not on DRT-1231"; exit 1; fi; \
+	  echo "ECO route try $$try stopped on pins without access: $$pins"; \
+	  echo "$$pins" >> $(CANCEL_DIR)/cancel_extra_pins.txt; \
+	done; \
+	echo "ECO route failed in $(CANCEL_TRIES) tries"; exit 1
 
 cancel: cancel-route
 	$(MAKE) eco ECO_FROM=$(CANCEL_ROUTE) ECO_VARIANT=$(CANCEL_VARIANT)
@@ -101,3 +128,13 @@ signoff-cancel:
 	$(MAKE) counts COUNT_ODB=$(CANCEL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-report CTS_ODB=$(CANCEL_RESULTS)/6_final.odb CLOCK_SPEF=$(CANCEL_RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+# Picture of the ECO database with the new cells in red.
+.PHONY: cancel-picture
+cancel-picture:
+	mkdir -p build/eco/picture
+	PICTURE_ODB=$(CANCEL_RESULTS)/6_final.odb PICTURE_DATA=build/eco/picture/cancel.txt \
+	  ECO_FLOPS="$$(awk '$$1 == "added_flop" {print $$2}' $(FLOW_WORK)/reports/asap7/coe_array/$(CANCEL_ROUTE)/cancel_changes.txt)" \
+	  openroad -exit -no_init scripts/eco_picture.tcl > build/eco/picture/picture.log
+	python3 scripts/eco_picture.py build/eco/picture/cancel.txt build/eco/picture/cancel.png
+	convert build/eco/picture/cancel.png -colors 16 -strip runs/eco-cancel.png
