@@ -94,6 +94,9 @@ global_route -end_incremental -congestion_report_file $report_dir/cancel_congest
 
 detailed_route -output_drc $report_dir/cancel_route_drc.rpt -output_maze $::env(RESULTS_DIR)/cancel_maze.log \
   -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 978 "ECO route: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

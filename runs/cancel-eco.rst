@@ -1,0 +1,76 @@
+Functional ECO of release 1.2: CANCEL (run ``cancel2``)
+=======================================================
+
+Release 1.2 adds request kind 6, CANCEL (*Interface*, section Cancel), as a
+functional ECO on release 1.1's final database (flow variant ``eco``, as
+``make`` rebuilds it from e546af1's flow). Release 1.1's RTL, testbench,
+models, constraints and flow are not edited: ``eco/`` holds the patches, and
+``make eco-source`` applies them to a copy under ``build/eco/src``.
+
+Run ``cancel2`` is the build of this record: release 1.1 rebuilt from the
+committed files on 2026-12-22 (its global-route database is byte-identical
+to release12's, SHA-1 31c4e28c), then ``make eco-splice`` and ``make cancel``
+at 12 threads, then ``signoff run signoff/coe_array_cancel.toml``. It was
+not made from a fresh clone; the release run of 1.2 is still to be made.
+
+Steps
+-----
+
+============================  ==============================================
+Step                          What it does
+============================  ==============================================
+``make eco-source``           applies ``eco/rtl.patch``, ``tb.patch``,
+                              ``ref_model.patch`` and ``model.patch`` to a
+                              copy; a patch that needs fuzz or an offset
+                              stops the build
+``make eco-synth``            synthesis of the patched copy with release
+                              1.1's settings (flow variant ``cancel_synth``);
+                              its netlist is the ECO's ``files.synth``
+``make eco-splice``           ``flow/eco_splice.py``: changed endpoints, the
+                              gates to copy, override gates, and a proof that
+                              the spliced netlist equals the new synthesis at
+                              every endpoint
+``make cancel-place``         ``flow/cancel_eco.tcl``: splice, dead gates
+                              removed, placement with every other instance
+                              locked, clock leaves, scan stitching, repair of
+                              new cells, hold cells, filler; saves
+                              ``5_eco_1_place.odb``
+``make cancel-route-only``    ``flow/cancel_route.tcl``: incremental global
+                              route with wires destroyed only on the changed
+                              nets, detailed route, filler; a stop on a pin
+                              without access points (DRT-1231) reruns it with
+                              that pin's net added
+``make eco`` and ``finish``   release 1.1's hold and slew ECO stage on the
+                              routed database, then fill and GDS (variant
+                              ``cancel``)
+``make cancel-frozen``        the frozen table's exceptions from the ECO's
+                              record (``flow/cancel_frozen.py``)
+============================  ==============================================
+
+Earlier attempts
+----------------
+
+These ran on 2026-12-20. Their logs were under /var/tmp and are gone; the
+figures were read from those logs when they ran and cannot be checked again
+from this record.
+
+* Patch v1 decided the cancel in the cycle of the request, from the START
+  bus. Setup at placement was -356 ps before repair, on the path from the
+  loader's ``query_context`` through seven ``eco_`` gates.
+* Patch v2 registered the request in the lane. Setup at placement was
+  -187 ps before repair and -49.1 ps after it, on the matcher's compare path
+  and three ``eco_`` gates on ``armed``.
+* Patch v3 (committed) applies the cancel as the last update of the context.
+  Setup at placement was -154.9 ps before repair and -8.1 ps after it (one
+  endpoint, lanes[5] ``state[6]`` to ``passed[3]``).
+* Run ``cancel1`` routed patch v3 with every other wire kept, in the ECO's
+  own session: detailed route iteration 0 ended with 17,844 violations,
+  iteration 1 with 1,934, and iteration 2 stopped with DRT-1231 on
+  ``lanes[4].u_lane.u_matcher.wait_threshold[95]/D``, a pin of a net that the
+  ECO had not touched. The route now runs in a session of its own and is
+  rerun with such a pin's net added.
+
+Results of run cancel2
+----------------------
+
+Not yet filled in: the run was in progress when this record was committed.
