@@ -73,4 +73,54 @@ from this record.
 Results of run cancel2
 ----------------------
 
-Not yet filled in: the run was in progress when this record was committed.
+The splice (``make eco-splice``, build/eco/splice):
+
+=======================================  ========
+Figure                                   Value
+=======================================  ========
+Endpoints at the start proof             9,863
+Equal to release 1.1's                   9,514
+Changed (D pins of changed registers)    349
+New registers (scan flops)               22
+Registers gone                           0
+Gates copied under ``eco_``              1,741
+Endpoints kept whole by an override      252
+Counterexample rounds                    2 (5 endpoints in round 2)
+Final proof                              9,885 of 9,885 equal
+=======================================  ========
+
+No clock-gate enable changed: the new flops, the context table and the
+matcher's registers run on the free clock (E2). The 22 flops are three in
+each lane (``cancel_hit``, ``cancel_done``, ``cancel_busy``), three context
+bits that synthesis shares among the lanes (under lanes[3]), and the
+loader's ``start_cancel``.
+
+Placement (``make cancel-place``, flow/cancel_eco.tcl, report
+cancel_eco.log):
+
+=======================================  ========
+Figure                                   Value
+=======================================  ========
+Cells spliced in                         1,763
+Gates left without loads and removed     184
+New inputs moved to a nearer copy        459
+Repair cells (sizing, buffers)           114
+Release 1.1 cells sized and set back     5
+Hold delay cells (six rounds)            76
+Filler removed under new cells           2,308 of 84,652
+Setup at placement, before repair        -322.9 ps
+Setup at placement, after repair         +8.8 ps, TNS 0
+Hold at placement (placement estimates)  -49.1 ps, on a release 1.1 path
+Nets whose pins changed or moved         3,506 (3,504 routed)
+=======================================  ========
+
+Setup and hold at placement are the script's own report on placement
+parasitics, with the flow's two corners loaded; sign-off judges the routed
+database.
+
+Routing (``make cancel-route-only``, try 1): the wires of 3,504 nets were
+destroyed and every other wire kept. Detailed route iteration 0 ended with
+13,109 violations, iteration 1 with 930 and iteration 2 with 515, and the
+router went on; the DRT-1231 stop of run cancel1 did not recur. The rest of
+the run (routing result, the hold and slew ECO stage, sign-off and our own
+checks) was still running when this record was committed.

@@ -62,6 +62,8 @@ grt-fc                  e546af1*    global rt.   +1.2      0.0        +4.8      
 ci-clean-clone-7        e546af1     placement    not read  not read   not read  not run   n/a    not read
 release12               e546af1     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 ci-clean-clone-8        614713a     placement    not read  not read   not read  not run   n/a    not read
+rebuild-1.1             ff1bff9     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
+cancel2-place           ff1bff9     placement    +8.8      0.0        -49.1     not run   n/a    n/a
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -173,8 +175,20 @@ passing; its global-route and routed databases are those of trial fa.
 records of release12) with an empty HOME: every step passed in 11.3
 minutes.
 
+``rebuild-1.1`` is release 1.1 rebuilt from the committed files in the
+working tree on 2026-12-22 (``make place cts grt route finish``, ``make eco``
+and its final stage), the start of the CANCEL ECO. Its global-route and
+routed databases are byte-identical to release12's (31c4e28c, f199aab5), and
+``signoff run signoff/coe_array.toml -D variant=eco`` gave ``SIGNOFF PASS``,
+29 passed with ``lock`` judged; its figures are release12's. The machine was
+slower than release12's: detailed route took 126 min against about 50.
+``cancel2-place`` is the CANCEL ECO's placement on it (setup after repair of
+the new cells, hold at FF on placement estimates, on a release 1.1 path);
+see :doc:`cancel-eco`.
+
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
 :doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`,
 :doc:`scan-order`, :doc:`release`, :doc:`release2`,
-:doc:`clock-distribution`, :doc:`release11`, :doc:`release12`.
+:doc:`clock-distribution`, :doc:`release11`, :doc:`release12`,
+:doc:`cancel-eco`.
