@@ -94,12 +94,15 @@ global_route -end_incremental -congestion_report_file $report_dir/cancel_congest
 
 detailed_route -output_drc $report_dir/cancel_route_drc.rpt -output_maze $::env(RESULTS_DIR)/cancel_maze.log \
   -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 978 "ECO route: the design has unrouted nets"
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The database is written first, so that a net left unrouted can be read on
+# it; -verbose names each one in the log. Run cancel2 stopped here.
+if {![design_is_routed -verbose]} {
+  close $log
+  utl::error FLW 978 "ECO route: the design has unrouted nets"
+}
 close $log
