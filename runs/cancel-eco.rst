@@ -121,6 +121,16 @@ database.
 Routing (``make cancel-route-only``, try 1): the wires of 3,504 nets were
 destroyed and every other wire kept. Detailed route iteration 0 ended with
 13,109 violations, iteration 1 with 930 and iteration 2 with 515, and the
-router went on; the DRT-1231 stop of run cancel1 did not recur. The rest of
-the run (routing result, the hold and slew ECO stage, sign-off and our own
-checks) was still running when this record was committed.
+router ended with 0 violations after 42 min 21 s at 12 threads; the DRT-1231
+stop of run cancel1 did not recur. The script's check that every net is
+routed (``design_is_routed``) then failed, and since the check stood before
+the database was written, neither the database nor the names of the unrouted
+nets were kept. The check now follows the write and names each net
+(``-verbose``). A second route from the same placed database was started
+and had not ended when this record was committed.
+
+Not run: the hold and slew ECO stage on the routed database, the final
+stage, ``make cancel-frozen`` (so ``signoff/coe_array_cancel.frozen.toml``
+does not exist yet and the configuration still includes only the limits),
+the sign-off of ``coe_array_cancel``, our own checks on the ECO database and
+the layout picture. Release 1.2 is not signed off.

@@ -64,6 +64,7 @@ release12               e546af1     GDS          +38.6     0.0        +2.1      
 ci-clean-clone-8        614713a     placement    not read  not read   not read  not run   n/a    not read
 rebuild-1.1             ff1bff9     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 cancel2-place           ff1bff9     placement    +8.8      0.0        -49.1     not run   n/a    n/a
+cancel2-route           ff1bff9     routing      not read  not read   not read  not read  0      n/a
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -184,7 +185,9 @@ routed databases are byte-identical to release12's (31c4e28c, f199aab5), and
 slower than release12's: detailed route took 126 min against about 50.
 ``cancel2-place`` is the CANCEL ECO's placement on it (setup after repair of
 the new cells, hold at FF on placement estimates, on a release 1.1 path);
-see :doc:`cancel-eco`.
+``cancel2-route`` is its detailed route of the changed nets: 0 violations
+(the router's count), then stopped at the check for unrouted nets without
+saving; see :doc:`cancel-eco`.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
