@@ -25,6 +25,19 @@ e546af1 splits nets over 32 loads after global route, which fixed it. The
 release note is [doc/release.rst](doc/release.rst), and the clock work is in
 [runs/clock-distribution.rst](runs/clock-distribution.rst).
 
+Release 1.2, request kind 6 (CANCEL, which returns a waiting or finished
+context to IDLE without an array reset; *Interface*, section Cancel), is in
+progress as a functional ECO on release 1.1's final database and is not
+signed off. The patches are in `eco/` and applied to a copy by
+`make eco-source`; `make cancel-bench` (in CI) passes the ECO's bench on the
+patched copy, and `make model` checks CANCEL in both models. The ECO (run
+cancel2, [runs/cancel-eco.rst](runs/cancel-eco.rst)) spliced 1,763 cells,
+proved all 9,885 endpoints equal to the new synthesis and placed them at
++8.8 ps of setup; its detailed route ended with 0 violations, but the
+database was not saved, so no sign-off of `coe_array_cancel` has run yet.
+`make signoff` goes on to the ECO after release 1.1 and fails until it
+passes.
+
 Release 1.0 (commit 6ae1059) was signed off on its clean build, run release2
 ([runs/release2.rst](runs/release2.rst)). It met the 350 ps clock insertion
 target only through four SLVT clock cells of its ECO.
