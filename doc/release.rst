@@ -1,6 +1,25 @@
 Releases
 ========
 
+Release 1.2 (in progress, not signed off)
+-----------------------------------------
+
+Release 1.2 adds request kind 6, CANCEL (*Interface*, section Cancel), as a
+functional ECO on release 1.1's final database, with its own sign-off
+configuration (``signoff/coe_array_cancel.toml``). It has no release commit
+yet. State at run cancel2 (runs/cancel-eco.rst):
+
+- Done: the RTL, testbench, reference-model and message-model patches in
+  ``eco/``; the ECO's bench on the patched copy (lock, design, bench pass);
+  the models with CANCEL (no error, five bad variants caught); the splice
+  (all 9,885 endpoints proved equal to the new synthesis); placement with
+  every other instance locked (setup +8.8 ps after repair of the new cells);
+  detailed route of the 3,504 changed nets to 0 violations.
+- Not done: the routed database was not saved (the unrouted-net check stood
+  before the write), so the hold and slew ECO stage, the frozen table, the
+  sign-off of ``coe_array_cancel``, our own checks on the ECO database and the
+  release run have not been run.
+
 Release 1.1
 -----------
 
