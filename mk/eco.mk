@@ -123,7 +123,8 @@ signoff-cancel:
 	$(MAKE) cancel-frozen || status=1; \
 	signoff run signoff/coe_array_cancel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D variant=$(CANCEL_VARIANT) --out build/signoff/coe_array_cancel || status=1; \
 	$(MAKE) check-floorplan PLACED_ODB=$(CANCEL_RESULTS)/6_final.odb || status=1; \
-	X_RTL_DIR=$(ECO_SRC)/rtl X_WORK=build/checks/x_cancel tests/x_after_reset/run.sh || status=1; \
+	$(MAKE) x-check-final FINAL_RESULTS=$(CANCEL_RESULTS) X_RTL_DIR=$(ECO_SRC)/rtl X_WORK=build/checks/x_cancel || status=1; \
+	$(MAKE) x-check-final-fault FINAL_RESULTS=$(CANCEL_RESULTS) X_RTL_DIR=$(ECO_SRC)/rtl CHECK_WORK=build/checks/cancel || status=1; \
 	$(MAKE) scan-flush CHECK_RESULTS=$(CANCEL_RESULTS) SCAN_ODB=$(CANCEL_RESULTS)/6_final.odb SCAN_WORK=build/checks/scan_cancel || status=1; \
 	$(MAKE) counts COUNT_ODB=$(CANCEL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-report CTS_ODB=$(CANCEL_RESULTS)/6_final.odb CLOCK_SPEF=$(CANCEL_RESULTS)/6_final.spef || status=1; \

@@ -108,10 +108,18 @@ endef
 ci-mutants:
 	$(call ci_step,$(CI_MAKE) mutants MUTANT_JOBS=$(CI_MUTANT_JOBS),mutants)
 
-$(CI_STEPS:%=ci-%): ci-%:
+$(filter-out ci-x-check ci-x-check-fault,$(CI_STEPS:%=ci-%)): ci-%:
 	$(call ci_step,$(CI_MAKE) $*,$*)
 
-ci-place ci-x-check: ci-synth
+# CI has no routed database, so its X-after-reset runs take the synthesized
+# netlist, by name.
+ci-x-check:
+	$(call ci_step,$(CI_MAKE) x-check X_NETLIST=$(SYNTH_NETLIST),x-check)
+
+ci-x-check-fault:
+	$(call ci_step,$(CI_MAKE) x-check-fault X_FAULT_NETLIST=$(SYNTH_NETLIST),x-check-fault)
+
+ci-place ci-x-check ci-x-check-fault: ci-synth
 $(CI_PLACED:%=ci-%): ci-place
 
 # OWN CHECKS
@@ -121,10 +129,23 @@ CHECK_RESULTS ?= build/flow/results/asap7/coe_array/base
 CHECK_WORK    := build/checks
 COUNT_ODB     ?= $(CHECK_RESULTS)/3_place.odb
 
-.PHONY: x-check scan-flush counts checks-fault x-check-fault scan-flush-fault counts-fault
+SYNTH_NETLIST := $(CHECK_RESULTS)/1_2_yosys.v
 
+.PHONY: x-check x-check-final scan-flush counts checks-fault x-check-fault x-check-final-fault \
+	scan-flush-fault counts-fault
+
+# X after reset on the RTL and on the netlist named by X_NETLIST, which every
+# caller gives: the check fails when it is not given or missing. X_RUNS picks
+# some of the runs rtl, rtl-mbist, netlist and netlist-mbist.
+X_NETLIST ?=
+X_RUNS    ?=
 x-check:
-	tests/x_after_reset/run.sh
+	X_NETLIST=$(X_NETLIST) tests/x_after_reset/run.sh $(X_RUNS)
+
+# The same on the final netlist of the database that a sign-off target
+# signs off (FINAL_RESULTS).
+x-check-final:
+	$(MAKE) x-check X_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 scan-flush:
 	CHECK_RESULTS=$(CHECK_RESULTS) tests/scan_flush/run.sh
@@ -132,9 +153,13 @@ scan-flush:
 counts:
 	COUNT_ODB=$(COUNT_ODB) openroad -exit -no_init scripts/count_cells.tcl
 
-# The event port keeps no reset on its valid flag, so ev0_ready must go X
-# once the ports open.
+# Three bad inputs, each of which must fail: RTL in which the event port
+# keeps no reset on its valid flag (ev0_ready must go X once the ports open),
+# a netlist run with no netlist named, and a copy of X_FAULT_NETLIST whose
+# flop for that valid flag is cut from its reset logic.
+X_FAULT_NETLIST ?=
 x-check-fault:
+	@test -n "$(X_FAULT_NETLIST)" || { echo "FAIL  x-check-fault  no netlist given (X_FAULT_NETLIST)"; exit 1; }
 	rm -rf $(CHECK_WORK)/x_fault
 	mkdir -p $(CHECK_WORK)/x_fault
 	cp -r rtl $(CHECK_WORK)/x_fault/
@@ -142,6 +167,24 @@ x-check-fault:
 	! X_RTL_DIR=$(CHECK_WORK)/x_fault/rtl X_WORK=$(CHECK_WORK)/x_fault/work \
 	  tests/x_after_reset/run.sh rtl > $(CHECK_WORK)/x_fault.log
 	grep "FAIL  rtl  ev0_ready" $(CHECK_WORK)/x_fault.log
+	! $(MAKE) x-check X_NETLIST= X_RUNS=netlist X_WORK=$(CHECK_WORK)/x_fault/none > $(CHECK_WORK)/x_fault_none.log
+	grep "FAIL  netlist  no netlist given" $(CHECK_WORK)/x_fault_none.log
+	python3 tests/cases/x_netlist_lost_reset.py $(X_FAULT_NETLIST) $(CHECK_WORK)/x_fault/netlist.v
+	! $(MAKE) x-check X_NETLIST=$(CHECK_WORK)/x_fault/netlist.v X_RUNS=netlist X_WORK=$(CHECK_WORK)/x_fault/netlist \
+	  > $(CHECK_WORK)/x_fault_netlist.log
+	grep "FAIL  netlist  ev0_ready" $(CHECK_WORK)/x_fault_netlist.log
+
+# The final netlist with event port 0's valid flop cut from its reset logic
+# (tests/cases/x_netlist_lost_reset.py) stands in for FINAL_RESULTS, and the
+# sign-off targets' own call, make x-check-final, must fail on it.
+x-check-final-fault:
+	rm -rf $(CHECK_WORK)/x_final_fault
+	mkdir -p $(CHECK_WORK)/x_final_fault/results
+	python3 tests/cases/x_netlist_lost_reset.py $(FINAL_RESULTS)/6_final.v $(CHECK_WORK)/x_final_fault/results/6_final.v
+	! $(MAKE) x-check-final FINAL_RESULTS=$(CHECK_WORK)/x_final_fault/results \
+	  X_WORK=$(CHECK_WORK)/x_final_fault/work > $(CHECK_WORK)/x_final_fault.log
+	grep "FAIL  netlist  ev0_ready" $(CHECK_WORK)/x_final_fault.log
+	grep "FAIL  netlist-mbist  ev0_ready" $(CHECK_WORK)/x_final_fault.log
 
 # Two flops of chains 3 and 7 trade their SI nets, so both chains must miss.
 scan-flush-fault:
@@ -188,7 +231,7 @@ signoff-eco:
 	$(MAKE) finish FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D variant=$(FINAL_VARIANT) --out build/signoff/coe_array || status=1; \
-	$(MAKE) check-floorplan x-check || status=1; \
+	$(MAKE) check-floorplan x-check-final x-check-final-fault || status=1; \
 	$(MAKE) scan-flush CHECK_RESULTS=$(FINAL_RESULTS) SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) counts COUNT_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-report CTS_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \

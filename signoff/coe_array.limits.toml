@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+# Planned size: the requirement's about 48,000 standard cells.
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

@@ -5,7 +5,9 @@ cd "$(dirname "$0")/../.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
 RTL_DIR=${X_RTL_DIR:-rtl}
-NETLIST=${X_NETLIST:-build/flow/results/asap7/coe_array/base/1_2_yosys.v}
+# The netlist runs read only the netlist that the caller names: each target
+# passes the netlist of the database that it checks, and none is assumed.
+NETLIST=${X_NETLIST:-}
 WORK=${X_WORK:-build/checks/x_after_reset}
 BENCH=tests/x_after_reset/x_after_reset_tb.v
 MACROS="tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v"
@@ -33,7 +35,9 @@ done
 # The kit ships Verilog for the R cells only. L and SL cells have the same
 # functions, so the netlist copy is renamed to the R cells.
 prepare_netlist() {
+  [ -n "$NETLIST" ] || { fail netlist "no netlist given (X_NETLIST)"; return 1; }
   [ -f "$NETLIST" ] || { fail netlist "no netlist at $NETLIST"; return 1; }
+  echo "INFO  netlist  $NETLIST  sha1 $(sha1sum < "$NETLIST" | cut -c1-12)"
   sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$NETLIST" > "$WORK/netlist.v"
 }
 
