@@ -63,7 +63,9 @@ reach only registers. No input port has a combinational path to an output
 port other than ``rst_n``.
 
 Every ready and valid output is low while ``rst_n`` is low and until the
-ports open after reset (see `Reset`_).
+ports open after reset (see `Reset`_). Once the ports are open, with nothing
+offered and every response taken, ``cfg_ready``, ``ev0_ready`` and
+``ev1_ready`` are high.
 
 Events, tasks and work requests
 -------------------------------
@@ -111,10 +113,12 @@ A request packet is a header word followed by its payload words, with
 ``cfg_last`` high on its final word. Every request packet gets exactly one
 response packet (a header word, then payload words, ``rsp_last`` high on the
 final word), and responses leave in request order. The loader handles one
-packet at a time. ``cfg_ready`` can go low in the middle of a packet (while a
-lane's task write buffer is full) and can stay low until the previous
-packet's response has been taken, so the router must accept responses without
-waiting to send its next request.
+packet at a time. Packets take effect in order: every check and status read
+of a packet sees the effects of all packets before it, so a START right
+behind a WRITE_TASKS fetches the new tasks. ``cfg_ready`` can go low in the
+middle of a packet (while a lane's task write buffer is full) and can stay low
+until the previous packet's response has been taken, so the router must
+accept responses without waiting to send its next request.
 
 .. table:: Request header
 
@@ -146,6 +150,7 @@ Header bits not listed are ignored.
                          ``task[63:0]``, written to
                          address + i
    SET_COUNTER           1 word, new value in [31:0]  none
+                         and bits [63:32] ignored
    READ_COUNTER          none                         1 word, value in [31:0],
                                                       upper bits 0
    START                 none                         none
@@ -201,12 +206,13 @@ Effects
 ~~~~~~~
 
 * WRITE_TASKS writes the tasks into the lane's SRAMs. Its response is sent
-  only after every written task is in the SRAMs, so a START sent after the
-  response fetches the new tasks.
+  only after every written task is in the SRAMs.
 * SET_COUNTER sets the 32-bit counter and broadcasts the new value like any
   update, so it can wake a waiting context.
 * READ_COUNTER returns the value at the moment its operation runs in the
   bank, and broadcasts it like a PROBE.
+* A SET_COUNTER or READ_COUNTER runs in its bank after every event accepted
+  up to the edge that takes its last word, and before its response leaves.
 * START (lane, context, address, count) is allowed on an IDLE or DONE
   context. It sets RUN, task address = address and last address =
   address + count - 1.
@@ -225,15 +231,18 @@ Effects
                           or last + 1 modulo 256 in DONE (0 when last = 255)
    [53:46]  last address
    [45:42]  0
-   [41:32]  wait index    of the context's most recent WAIT
-   [31:0]   threshold     of the context's most recent WAIT
+   [41:32]  wait index    of the context's most recent WAIT since the last
+                          reset, 0 before its first
+   [31:0]   threshold     of the context's most recent WAIT since the last
+                          reset, 0 before its first
    =======  ============  ====================================================
 
 An IDLE context's word is all zero. Wait index and threshold are written only
-when a WAIT arms the context, so in RUN and DONE they show the previous WAIT,
-and before a context's first WAIT since power-up they are not specified.
-Because fetches run ahead of issue, a RUN word's task address can be any
-address from the oldest task not yet issued to last + 1.
+when a WAIT arms the context, so in RUN and DONE they show the most recent
+WAIT since the last reset, and they read 0 until the context's first WAIT
+after a reset. Because fetches run ahead of issue, a RUN word's task address
+can be any address from the oldest SEND or RECV not yet issued, or WAIT not
+yet armed, to last + 1.
 
 .. table:: READ_STATUS MBIST word (target 1)
 
@@ -266,8 +275,9 @@ Contexts and scheduling
 -----------------------
 
 A RUN context fetches its tasks in address order and never past its last
-address. SEND and RECV tasks become work requests, and within one context the
-work requests leave in task-address order. Order between contexts and between
+address. SEND and RECV tasks become work requests. Within one context the work
+requests of a run leave in task-address order, and ahead of those of a later
+START of the same context. Order between contexts and between
 lanes is free.
 
 A WAIT (index i, threshold t) arms its context: state WAIT with wait index i
@@ -310,6 +320,10 @@ Latency and throughput
   one bank share it at one event per cycle.
 * A side operation (PROBE, SET, READ) that has waited 16 cycles at the head
   of its bank's queue takes the bank within 3 more cycles.
+* WRITE_TASKS writes one task every five cycles into a lane that has no
+  woken fetch: the loader sends a task's two words only when both write
+  credits are back, so 64 tasks take 325 cycles with the words offered every
+  cycle.
 
 Cancel
 ------
@@ -467,10 +481,12 @@ counter sweep. In this mode:
 * ``cfg_*`` and ``rsp_*`` open when the staged reset releases. The loader
   answers READ_STATUS (every lane context reads IDLE) and refuses every other
   kind with MBIST_MODE.
-* ``mbist_done`` rises within 6,000 cycles after ``rst_n`` returns high (2,569
-  in the bench on RTL at six lanes, and the count does not depend on the
-  number of lanes) and stays high until the next reset. ``mbist_fail`` is the
-  OR of the per-macro fail bits and is meaningful once ``mbist_done`` is high.
+* ``mbist_done`` rises within 6,000 cycles after ``rst_n`` returns high and
+  stays high until the next reset. In the bench on RTL at six lanes it is
+  first high after edge R + 2,569, edge R being the first edge that samples
+  ``rst_n`` high (the edge R of the integration notes, Reset), and the count
+  does not depend on the number of lanes. ``mbist_fail`` is the OR of the
+  per-macro fail bits and is meaningful once ``mbist_done`` is high.
 * A passing test leaves every task SRAM word and every counter word at zero,
   so schedules must be loaded again after MBIST.
 

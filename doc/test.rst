@@ -30,8 +30,9 @@ Procedure:
 1. Hold ``rst_n`` low with ``mbist_mode`` high for at least three cycles of
    ``clk`` at 1,250 ps or slower.
 2. Release ``rst_n`` and keep ``mbist_mode`` high.
-3. Wait for ``mbist_done``, which rises 2,569 cycles after the release
-   against a limit of 6,000.
+3. Wait for ``mbist_done``, which is first high after edge R + 2,569 against
+   a limit of 6,000, edge R being the first edge that samples ``rst_n`` high
+   (the edge R of the integration notes, Reset).
 4. Read ``mbist_fail``, or send READ_STATUS with the MBIST target (header bit
    52 set) to read each macro's fail bit.
 
