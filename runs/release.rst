@@ -65,8 +65,10 @@ Our own checks on the final database::
 
   check-floorplan   SUMMARY  0 failed (outline, pins and pin order, macros,
                     keep-outs, layers, supplies, 16 chains)
-  x-check           X AFTER RESET PASS (RTL and final netlist, with and
-                    without MBIST; mbist_done at cycle 2570, mbist_fail 0)
+  x-check           X AFTER RESET PASS (RTL and synthesized netlist, with
+                    and without MBIST; mbist_done at cycle 2570, mbist_fail
+                    0; the check read the synthesized netlist, not the
+                    final one)
   scan-flush        SCAN FLUSH PASS, 16 chains of 510 and 511, 623 shift cycles
   counts            55,543 standard cells, 3,692 hold cells (1,603 at scan
                     inputs, 252 at macro inputs, 1,837 other), utilization

@@ -69,7 +69,8 @@ violations; 0 DRC violations in the judged rules.
 Our own checks on the final database, all run by ``make signoff``::
 
   check-floorplan   SUMMARY  0 failed
-  x-check           X AFTER RESET PASS
+  x-check           X AFTER RESET PASS (RTL and synthesized netlist; the
+                    check read the synthesized netlist, not the final one)
   scan-flush        SCAN FLUSH PASS, 16 chains of 510 and 511 flops
   counts            55,247 standard cells, 3,454 hold cells (1,917 at scan
                     inputs, 132 at macro inputs, 1,405 other), 686 clock

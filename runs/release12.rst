@@ -139,7 +139,8 @@ tool notes). runs/signoff.csv is this run's record.
 Our own checks on the final database, all run by ``make signoff``::
 
   check-floorplan   SUMMARY  0 failed
-  x-check           X AFTER RESET PASS
+  x-check           X AFTER RESET PASS (RTL and synthesized netlist; the
+                    check read the synthesized netlist, not the final one)
   scan-flush        SCAN FLUSH PASS, 16 chains of 510 and 511 flops
   counts            55,948 standard cells, 3,465 hold cells (1,921 at scan
                     inputs, 132 at macro inputs, 1,412 other), 686 clock

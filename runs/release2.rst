@@ -95,8 +95,9 @@ Our own checks on the final database, all run by ``make signoff``::
 
   check-floorplan   SUMMARY  0 failed (outline, pins and pin order, macros,
                     keep-outs, layers, supplies, 16 chains)
-  x-check           X AFTER RESET PASS (RTL and final netlist, with and
-                    without MBIST)
+  x-check           X AFTER RESET PASS (RTL and synthesized netlist, with
+                    and without MBIST; the check read the synthesized
+                    netlist, not the final one)
   scan-flush        SCAN FLUSH PASS, 16 chains, 623 shift cycles
   counts            55,820 standard cells, 4,032 hold cells (1,857 at scan
                     inputs, 258 at macro inputs, 1,917 other), 703 clock

@@ -1,10 +1,14 @@
 X after reset
 =============
 
-``make x-check`` runs the RTL and the synthesized netlist in Icarus with every
-register unknown at the start, holds ``rst_n`` low for six cycles, and then
-watches the control outputs for 400 cycles (4,000 in MBIST mode) through the
-counter sweep, a SET_COUNTER packet and one event.
+``make x-check`` runs the RTL and the netlist named by ``X_NETLIST`` in
+Icarus with every register unknown at the start, holds ``rst_n`` low for six
+cycles, and then watches the control outputs for 400 cycles (4,000 in MBIST
+mode) through the counter sweep, a SET_COUNTER packet and one event. The
+sign-off targets call it as ``make x-check-final``, on the final netlist
+(``6_final.v``) of the database that they sign off; CI names the synthesized
+netlist, the only one it builds. Up to commit 9abbdbf the netlist runs read
+the synthesized netlist whatever the target (see `Final netlist`_ below).
 
 The first run, on commit a3ede14, failed on one output in all four runs::
 
@@ -30,3 +34,45 @@ The check's bad input (``tests/cases/x_lost_reset.patch``, which removes the
 reset of the event port's valid flag) makes it fail on ``ev0_ready`` from
 cycle 131, when the ports open. The netlist runs use the kit's R-cell models
 for L and SL cells, which have the same functions.
+
+Final netlist
+-------------
+
+Until commit 9abbdbf, ``tests/x_after_reset/run.sh`` read
+``build/flow/results/asap7/coe_array/base/1_2_yosys.v`` unless ``X_NETLIST``
+named another netlist, and no sign-off target named one. So the netlist runs
+of ``make signoff`` (runs release, release2, release11 and release12)
+simulated release 1.1's synthesized netlist: plain flops with no scan
+multiplexers, none of the hold or repair cells, none of the ECO's swaps. The
+netlist handed off was never simulated from an unknown state. The release
+1.2 target, too, would have read release 1.1's synthesized netlist.
+
+Since 9abbdbf the script has no default netlist, and a netlist run with none
+named, or a missing file, fails. Each sign-off target names the final
+netlist of its own database, and the log prints the netlist and its SHA-1.
+
+Bad inputs, each of which must fail with the line given:
+
+* RTL without the valid flag's reset (``make x-check-fault``):
+  ``FAIL  rtl  ev0_ready``.
+* A netlist run with no netlist named (``make x-check-fault``):
+  ``FAIL  netlist  no netlist given (X_NETLIST)``.
+* A copy of the named netlist whose flop for event port 0's valid flag has
+  its D pin cut from the reset logic and wired to its own output
+  (``tests/cases/x_netlist_lost_reset.py``, ``make x-check-fault``; CI names
+  the synthesized netlist): ``FAIL  netlist  ev0_ready``.
+* The same copy of the final netlist fed to ``make x-check-final`` in place
+  of ``FINAL_RESULTS`` (``make x-check-final-fault``, in the sign-off
+  targets): ``FAIL  netlist  ev0_ready`` and ``FAIL  netlist-mbist
+  ev0_ready``.
+
+Before the change, the second case did not fail: the old script, run on
+commit 6b0e44e's files with ``X_NETLIST`` empty, read the synthesized netlist
+and printed ``RESULT PASS  netlist  400 cycles after reset`` and ``X AFTER
+RESET PASS``. On the synthesized netlist of the working tree at 9abbdbf, the
+new ``make x-check-fault`` passed with these lines in its logs::
+
+  FAIL  rtl  ev0_ready  X or Z in 269 of 400 cycles, first at cycle 131
+  FAIL  netlist  no netlist given (X_NETLIST)
+  INFO  fault case  DFFHQNx1_ASAP7_75t_L \u_counter_unit.u_port0.port_valid$_SDFFE_PN0P_: D pin moved from _13534_ to its own output _02703_
+  FAIL  netlist  ev0_ready  X or Z in 269 of 400 cycles, first at cycle 131

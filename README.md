@@ -84,7 +84,7 @@ behavioural SRAM models (MBIST).
 | Work requests per cycle | 1.0 | 1.000 | 1.000 | bench, +test=workload |
 | Counter updates per cycle per stream | 1.0 | 1.000 | 1.000 | bench, +test=workload |
 | Completion to work request | 8 cycles | 8 | 8 | bench, +test=workload |
-| MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass (estimate) | the same | bench, +test=mbist; final netlist, `make x-check` |
+| MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass (estimate) | the same | bench, +test=mbist; synthesized netlist, `make x-check` (not the final netlist in these runs) |
 | Scan | 16 chains within 5% | 16 chains of 510 to 511 flops; flush passes | the same, stitched on the new tree | `make scan-flush` |
 | SLVT share | at most 35% | 8.6% | 8.6% (4,784 of 55,948) | `make counts` |
 | Starting utilization, outline | 54%, 2:1 | 53.3%, die 252.72 x 126.36 um | the same | `make check-floorplan` |
