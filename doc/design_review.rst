@@ -330,7 +330,7 @@ Murphi bad variants                      all three caught: bypass keyed on
                                          probe before arming
 Trial placement, six lanes               50,838 cells, setup -17.7 ps on
                                          ``rst_n`` paths only, hold +1.8 ps
-X after reset, RTL and synthesized      passed (run release2, ``make
+X after reset, RTL and synthesized       passed (run release2, ``make
 netlist                                  x-check``; the final netlist was
                                          not simulated)
 Run release2: global and detailed route  no overflow; 0 router violations
