@@ -330,9 +330,9 @@ Murphi bad variants                      all three caught: bypass keyed on
                                          probe before arming
 Trial placement, six lanes               50,838 cells, setup -17.7 ps on
                                          ``rst_n`` paths only, hold +1.8 ps
-X after reset, RTL and synthesized       passed (run release2, ``make
-netlist                                  x-check``; the final netlist was
-                                         not simulated)
+X after reset, RTL and synthesized       passed (run release2,
+netlist                                  ``make x-check``; the final
+                                         netlist was not simulated)
 Run release2: global and detailed route  no overflow; 0 router violations
 Run release2: clock script               279.3 to 344.1 ps, skew
                                          64.8 ps in every mode
