@@ -76,3 +76,34 @@ new ``make x-check-fault`` passed with these lines in its logs::
   FAIL  netlist  no netlist given (X_NETLIST)
   INFO  fault case  DFFHQNx1_ASAP7_75t_L \u_counter_unit.u_port0.port_valid$_SDFFE_PN0P_: D pin moved from _13534_ to its own output _02703_
   FAIL  netlist  ev0_ready  X or Z in 269 of 400 cycles, first at cycle 131
+
+Probe on the clock-tree netlist
+-------------------------------
+
+While run xfinal's routing ran, its clock-tree database (``4_cts.odb``, with
+the scan chains stitched) was written out as a netlist by ``write_verilog``
+(tap, filler and decap cells left out) and given to ``make x-check
+X_RUNS="netlist netlist-mbist"``. Every handshake, MBIST and ``rsp_last``
+output was known in all cycles, the packet, event and MBIST runs went
+through, but 13 scan outputs were unknown::
+
+  FAIL  netlist  scan_out[0]  X or Z in 5 of 400 cycles, first at cycle 0
+  FAIL  netlist  scan_out[1]  X or Z in 400 of 400 cycles, first at cycle 0
+  (the same for scan_out[2], [4], [5], [6], [8], [10] to [15])
+  INFO  netlist  cfg_ready rose at cycle 132
+  INFO  netlist  response ended at cycle 142
+  INFO  netlist  event taken at cycle 134
+  RESULT FAIL  netlist  13 failures
+  INFO  netlist-mbist  mbist_done set at cycle 2570, mbist_fail 0
+  RESULT FAIL  netlist-mbist  13 failures
+
+The RTL ties ``scan_out`` to 0, and so does the synthesized netlist, so no
+earlier run could see this. In the stitched netlist ``scan_out[k]`` is the
+output of the last flop of chain k (``coe_array.scan_chains``). Chains 3, 7
+and 9 end on flops with a reset (``sr_data[22]``, ``state[11]``,
+``rr_mask[3]`` of lanes 3 and 4); chain 0 ends on a counter bank's
+``write_data[55]``, which the counter sweep loads within five cycles; the
+other 12 end on data or enable flops without a reset (matcher thresholds,
+write-buffer entries, ``last_addr``, the issue queue's ``tail``), which
+nothing loads in the run. The check counts ``scan_out`` among the control
+outputs, so the final netlist fails it.
