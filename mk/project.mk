@@ -184,7 +184,6 @@ x-check-final-fault:
 	! $(MAKE) x-check-final FINAL_RESULTS=$(CHECK_WORK)/x_final_fault/results \
 	  X_WORK=$(CHECK_WORK)/x_final_fault/work > $(CHECK_WORK)/x_final_fault.log
 	grep "FAIL  netlist  ev0_ready" $(CHECK_WORK)/x_final_fault.log
-	grep "FAIL  netlist-mbist  ev0_ready" $(CHECK_WORK)/x_final_fault.log
 
 # Two flops of chains 3 and 7 trade their SI nets, so both chains must miss.
 scan-flush-fault:
@@ -231,7 +230,9 @@ signoff-eco:
 	$(MAKE) finish FLOW_VARIANT=$(FINAL_VARIANT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D variant=$(FINAL_VARIANT) --out build/signoff/coe_array || status=1; \
-	$(MAKE) check-floorplan x-check-final x-check-final-fault || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) x-check-final || status=1; \
+	$(MAKE) x-check-final-fault || status=1; \
 	$(MAKE) scan-flush CHECK_RESULTS=$(FINAL_RESULTS) SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) counts COUNT_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-report CTS_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \

@@ -63,8 +63,8 @@ Bad inputs, each of which must fail with the line given:
   the synthesized netlist): ``FAIL  netlist  ev0_ready``.
 * The same copy of the final netlist fed to ``make x-check-final`` in place
   of ``FINAL_RESULTS`` (``make x-check-final-fault``, in the sign-off
-  targets): ``FAIL  netlist  ev0_ready`` and ``FAIL  netlist-mbist
-  ev0_ready``.
+  targets): ``FAIL  netlist  ev0_ready``. In MBIST mode ``ev0_ready`` stays
+  low whatever the flop holds, so only the functional run shows it.
 
 Before the change, the second case did not fail: the old script, run on
 commit 6b0e44e's files with ``X_NETLIST`` empty, read the synthesized netlist

@@ -20,41 +20,32 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: x_netlist_lost_reset.py NETLIST COPY")
     source, copy = sys.argv[1:]
-    lines = open(source).read().split("\n")
+    text = open(source).read()
 
-    # An instance line is "CELL NAME (" with NAME escaped (\name ) or plain.
-    start = re.compile(r"^\s*(\S+)\s+\\?(\S+)\s*\($")
-    hits = []
-    for number, line in enumerate(lines):
-        match = start.match(line)
-        if match and match.group(1).startswith(("DFF", "SDF")) \
-                and match.group(2).startswith(REGISTER):
-            hits.append(number)
+    # An instance is "CELL NAME (pins);" over one line or several, with NAME
+    # escaped (\name followed by a space) or plain.
+    instance = re.compile(r"^[ \t]*((?:DFF|SDF)\S*)[ \t]+\\?(%s\S*)\s*\((.*?)\);"
+                          % re.escape(REGISTER), re.M | re.S)
+    hits = list(instance.finditer(text))
     if len(hits) != 1:
         sys.exit("FAIL  fault case  %d flops named %s* in %s, expected 1"
                  % (len(hits), REGISTER, source))
+    hit = hits[0]
+    body = hit.group(3)
 
-    # The instance's pin lines run up to the line that closes it.
-    first = hits[0]
-    last = first
-    while not lines[last].strip().startswith(");"):
-        last += 1
-        if last >= len(lines):
-            sys.exit("FAIL  fault case  instance at line %d is not closed" % (first + 1))
-    pins = {}
-    for number in range(first + 1, last):
-        match = re.match(r"^\s*\.(\w+)\((.*)\),?\s*$", lines[number])
-        if match:
-            pins[match.group(1)] = (number, match.group(2))
-    output = pins.get("QN") or pins.get("Q")
-    if "D" not in pins or output is None:
-        sys.exit("FAIL  fault case  flop at line %d has no D and Q or QN pin" % (first + 1))
+    def pin(name):
+        match = re.search(r"\.%s\(\s*([^()]*?)\s*\)" % name, body)
+        return match
 
-    number, old = pins["D"]
-    lines[number] = lines[number].replace("(%s)" % old, "(%s)" % output[1], 1)
-    open(copy, "w").write("\n".join(lines))
-    print("INFO  fault case  %s: D pin moved from %s to its own output %s"
-          % (lines[first].strip().rstrip("(").strip(), old, output[1]))
+    data = pin("D")
+    output = pin("QN") or pin("Q")
+    if data is None or output is None:
+        sys.exit("FAIL  fault case  flop %s has no D and Q or QN pin" % hit.group(2))
+    body = body[:data.start()] + ".D(%s)" % output.group(1) + body[data.end():]
+    start, end = hit.span(3)
+    open(copy, "w").write(text[:start] + body + text[end:])
+    print("INFO  fault case  %s %s: D pin moved from %s to its own output %s"
+          % (hit.group(1), hit.group(2), data.group(1), output.group(1)))
 
 
 if __name__ == "__main__":
