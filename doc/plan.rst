@@ -499,9 +499,11 @@ nearest 48,000, which gives six lanes and 2 x 6 + 4 = 16 macros. Logic is
 neither added nor cut to reach a size.
 
 The requirement sizes the block at about 48,000 standard cells and 20 SRAM
-macros, the planned eight lanes. The locked ``cells`` figure is the ceiling
-of sign-off's size check on the synthesized netlist, which it meets (run
-release2: 52,115 synthesized cells, and the same in run release12). The
+macros, the planned eight lanes. The locked ``cells`` figure is that
+48,000, and sign-off's size check allows the synthesized netlist up to 1.5
+times it, 72,000 cells with buffers and ties aside. Run xfinal2 counts 46,606
+such cells (52,115 in all, as in runs release2 and release12), which
+passes. The
 signed-off layouts of release 1.0 (run release2) and release 1.1 (run
 release12) place these standard cells:
 

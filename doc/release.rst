@@ -58,7 +58,8 @@ an empty build folder and the locked limits beside it, gave ``SIGNOFF PASS``
 on ``coe_array`` in 95.8 minutes on eight threads: 28 checks pass, ``lock``
 among them, six are not applicable (frozen, antenna, rebuilt, levels,
 faults, record), and record wrote runs/signoff.csv. Our own checks passed on
-the final database. ``make handoff`` built the views from it and its check
+the final database; the X-after-reset check among them read the synthesized
+netlist, not the final one. ``make handoff`` built the views from it and its check
 passed; ``make handoff-check-fault`` saw the check fail on both bad inputs.
 ``signoff run --release`` on the same build gave ``SIGNOFF PASS`` (29
 passed, record included).
@@ -99,6 +100,12 @@ Known limits
   band is one track over; detailed routing ended with 0 violations.
 - The fanout split uses the buffers that ``repair_design`` picks, BUFx2 on
   32 loads at worst, and two of them lie on the worst setup path.
+- The X-after-reset check on the final netlist fails (run xfinal2,
+  runs/xfinal.rst): 13 of the 16 scan outputs are unknown after reset in
+  the functional and MBIST runs, because their chains end on flops without
+  a reset. Every other control output is known. Runs release2 and release12
+  had checked the RTL and the synthesized netlist only, where ``scan_out`` is
+  tied to 0.
 - The limits of release 1.0 below that do not concern the clock still
   apply.
 

@@ -65,6 +65,9 @@ ci-clean-clone-8        614713a     placement    not read  not read   not read  
 rebuild-1.1             ff1bff9     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 cancel2-place           ff1bff9     placement    +8.8      0.0        -49.1     not run   n/a    n/a
 cancel2-route           ff1bff9     routing      not read  not read   not read  not read  0      n/a
+ci-clean-clone-9        7b106b6     placement    not read  not read   not read  not run   n/a    not read
+xfinal                  24df939*    GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
+xfinal2                 dc7c4c9     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -187,11 +190,24 @@ slower than release12's: detailed route took 126 min against about 50.
 the new cells, hold at FF on placement estimates, on a release 1.1 path);
 ``cancel2-route`` is its detailed route of the changed nets: 0 violations
 (the router's count), then stopped at the check for unrouted nets without
-saving; see :doc:`cancel-eco`.
+saving; see :doc:`cancel-eco`, :doc:`xfinal`.
+
+``ci-clean-clone-9`` is ``.ci/run`` in a fresh clone of 7b106b6 (the
+X-after-reset check naming its netlist) with an empty HOME: every step
+passed in 16.3 minutes, beside run xfinal's layout. ``xfinal`` and
+``xfinal2`` are ``make signoff`` from fresh clones with the locked limits
+beside them (see :doc:`xfinal`), the first to check the final netlist for
+unknown outputs after reset. xfinal started on 6b0e44e and was
+fast-forwarded during placement to commits that change only checks and
+documents (hence the star); xfinal2 ran on dc7c4c9 untouched. Both rebuilt
+release12's databases and gave ``SIGNOFF PASS``, 28 passed with ``lock``
+judged (``cells = 48000``), and both found 13 of the 16 scan outputs unknown
+after reset in the final netlist, so ``make signoff-eco`` fails on that
+check.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
 :doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`,
 :doc:`scan-order`, :doc:`release`, :doc:`release2`,
 :doc:`clock-distribution`, :doc:`release11`, :doc:`release12`,
-:doc:`cancel-eco`.
+:doc:`cancel-eco`, :doc:`xfinal`.
