@@ -129,6 +129,27 @@ nets were kept. The check now follows the write and names each net
 (``-verbose``). A second route from the same placed database was started
 and had not ended when this record was committed.
 
+Run xfinal2 (:doc:`xfinal`), ``make signoff`` from a fresh clone of dc7c4c9,
+went on to ``make signoff-cancel`` after release 1.1's part. Its splice and
+placement repeat cancel2 (1,763 cells, 22 of them flops, 9,885 of 9,885
+endpoints equal, 184 dead gates, 2,308 of 84,652 filler cells lifted, setup
++8.8 ps and hold -49.1 ps at placement). Route try 1 destroyed the wires of
+3,504 nets, and the router ended with 0 violations (13,109 after iteration
+0, 515 after 2, 15 after 3) in 16 min 41 s at 12 threads. The database was
+written, and ``design_is_routed -verbose`` then named unrouted nets until
+its message limit: 1,000 ``ODB-0232`` lines, 22 ``eco_flop_net_*`` and 978
+``eco_net_*``, all of them nets that the splice created, none of release
+1.1's. The script stopped with FLW-0978 (``ECO route try 1 failed, not on
+DRT-1231``), and ``make signoff`` ended there, exit 2 after 9,512 s.
+
+Our reading of the log, not yet tested: ``flow/cancel_route.tcl`` tells the
+incremental global route of a net only by destroying its wire inside the
+incremental window. A net that the splice created has no wire, so nothing is
+destroyed, the global router never marks it, it gets no route guide, and
+the detailed router leaves a net without guides alone. The fix would mark
+those nets for the global router inside the window. Release 1.2 is deferred,
+and no change was made.
+
 Not run: the hold and slew ECO stage on the routed database, the final
 stage, ``make cancel-frozen`` (so ``signoff/coe_array_cancel.frozen.toml``
 does not exist yet and the configuration still includes only the limits),

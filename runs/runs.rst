@@ -68,6 +68,7 @@ cancel2-route           ff1bff9     routing      not read  not read   not read  
 ci-clean-clone-9        7b106b6     placement    not read  not read   not read  not run   n/a    not read
 xfinal                  24df939*    GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 xfinal2                 dc7c4c9     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
+ci-clean-clone-10       6d7c045     placement    not read  not read   not read  not run   n/a    not read
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -203,7 +204,10 @@ documents (hence the star); xfinal2 ran on dc7c4c9 untouched. Both rebuilt
 release12's databases and gave ``SIGNOFF PASS``, 28 passed with ``lock``
 judged (``cells = 48000``), and both found 13 of the 16 scan outputs unknown
 after reset in the final netlist, so ``make signoff-eco`` fails on that
-check.
+check. xfinal2's release 1.2 part stopped at the ECO route's unrouted-net
+check (1,000 new nets of the splice named), and ``make signoff`` ended with
+exit 2 after 9,512 s. ``ci-clean-clone-10`` is ``.ci/run`` in a fresh clone
+of 6d7c045 with an empty HOME: every step passed in 13.6 minutes.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,

@@ -101,5 +101,9 @@ The release 1.2 part
 --------------------
 
 ``make signoff`` goes on to ``make signoff-cancel`` after release 1.1's
-part, whatever that gave. It was still running when this record was written
-(see the run table for its end).
+part, whatever that gave. Its synthesis, splice and placement repeat run
+cancel2. Its route of 3,504 nets ended with 0 router violations in 16 min
+41 s, and the unrouted-net check then named 1,000 nets before its message
+limit, all new nets of the splice (:doc:`cancel-eco`). ``make signoff``
+ended there: exit 2 after 9,512 s (2 h 39 min). The sign-off of
+``coe_array_cancel`` and the X-after-reset check on its netlist did not run.
