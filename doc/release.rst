@@ -15,8 +15,9 @@ yet. State at run cancel2 (runs/cancel-eco.rst):
   (all 9,885 endpoints proved equal to the new synthesis); placement with
   every other instance locked (setup +8.8 ps after repair of the new cells);
   detailed route of the 3,504 changed nets to 0 violations.
-- Not done: the routed database was not saved (the unrouted-net check stood
-  before the write), so the hold and slew ECO stage, the frozen table, the
+- Not done: after the route, the unrouted-net check found new nets of the
+  splice without wires (run xfinal2: 1,000 named, runs/cancel-eco.rst), so
+  the hold and slew ECO stage, the frozen table, the
   sign-off of ``coe_array_cancel``, our own checks on the ECO database and the
   release run have not been run.
 

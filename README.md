@@ -41,7 +41,8 @@ patched copy, and `make model` checks CANCEL in both models. The ECO (run
 cancel2, [runs/cancel-eco.rst](runs/cancel-eco.rst)) spliced 1,763 cells,
 proved all 9,885 endpoints equal to the new synthesis and placed them at
 +8.8 ps of setup; its detailed route ended with 0 violations, but the
-database was not saved, so no sign-off of `coe_array_cancel` has run yet.
+check after it found new nets of the splice left unrouted (run xfinal2:
+1,000 named), so no sign-off of `coe_array_cancel` has run yet.
 `make signoff` goes on to the ECO after release 1.1 and fails until it
 passes. The X-after-reset check has not been run on the ECO's netlist.
 
