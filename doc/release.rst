@@ -7,7 +7,7 @@ Release 1.2 (in progress, not signed off)
 Release 1.2 adds request kind 6, CANCEL (*Interface*, section Cancel), as a
 functional ECO on release 1.1's final database, with its own sign-off
 configuration (``signoff/coe_array_cancel.toml``). It has no release commit
-yet. State at run cancel2 (runs/cancel-eco.rst):
+yet. State at runs cancel2 and xfinal2 (runs/cancel-eco.rst):
 
 - Done: the RTL, testbench, reference-model and message-model patches in
   ``eco/``; the ECO's bench on the patched copy (lock, design, bench pass);
