@@ -75,10 +75,15 @@ module x_after_reset_tb;
   end
 
   // CONTROL OUTPUTS
-  localparam SIGNALS = 24;
+  // The outputs that steer the adapter's logic: the ready and valid outputs,
+  // rsp_last, mbist_done and mbist_fail. These are judged. wr_data, rsp_data
+  // and scan_out are data. Outside shift, scan_out[k] shows the last flop of
+  // chain k, which can be unknown after reset, so its bits are only reported.
+  localparam SIGNALS = 8;
+  localparam SCAN    = 16;
 
-  wire [SIGNALS-1:0] control = {scan_out, mbist_fail, mbist_done, rsp_last,
-                                rsp_valid, cfg_ready, wr_valid, ev1_ready, ev0_ready};
+  wire [SIGNALS-1:0] control = {mbist_fail, mbist_done, rsp_last, rsp_valid,
+                                cfg_ready, wr_valid, ev1_ready, ev0_ready};
 
   function [8*12-1:0] signal_name(input integer index);
     case (index)
@@ -89,8 +94,7 @@ module x_after_reset_tb;
       4: signal_name = "rsp_valid";
       5: signal_name = "rsp_last";
       6: signal_name = "mbist_done";
-      7: signal_name = "mbist_fail";
-      default: signal_name = "scan_out";
+      default: signal_name = "mbist_fail";
     endcase
   endfunction
 
@@ -100,12 +104,18 @@ module x_after_reset_tb;
   integer cycle = -1;
   integer x_count [0:SIGNALS-1];
   integer x_first [0:SIGNALS-1];
+  integer scan_count [0:SCAN-1];
+  integer scan_first [0:SCAN-1];
   integer index;
 
   initial begin
     for (index = 0; index < SIGNALS; index = index + 1) begin
       x_count[index] = 0;
       x_first[index] = -1;
+    end
+    for (index = 0; index < SCAN; index = index + 1) begin
+      scan_count[index] = 0;
+      scan_first[index] = -1;
     end
   end
 
@@ -116,6 +126,13 @@ module x_after_reset_tb;
           if (x_count[index] == 0)
             x_first[index] = cycle;
           x_count[index] = x_count[index] + 1;
+        end
+      end
+      for (index = 0; index < SCAN; index = index + 1) begin
+        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) begin
+          if (scan_count[index] == 0)
+            scan_first[index] = cycle;
+          scan_count[index] = scan_count[index] + 1;
         end
       end
       cycle = cycle + 1;
@@ -190,24 +207,26 @@ module x_after_reset_tb;
     wait (cycle == cycles);
     failures = 0;
     for (signal = 0; signal < SIGNALS; signal = signal + 1) begin
-      if (signal < 8) begin
-        if (x_count[signal] == 0)
-          $display("PASS  %0s  %0s  known in all %0d cycles", label, signal_name(signal), cycles);
-        else
-          $display("FAIL  %0s  %0s  X or Z in %0d of %0d cycles, first at cycle %0d",
-                   label, signal_name(signal), x_count[signal], cycles, x_first[signal]);
-      end else if (x_count[signal] != 0) begin
-        $display("FAIL  %0s  scan_out[%0d]  X or Z in %0d of %0d cycles, first at cycle %0d",
-                 label, signal - 8, x_count[signal], cycles, x_first[signal]);
-      end
-      if (x_count[signal] != 0)
+      if (x_count[signal] == 0) begin
+        $display("PASS  %0s  %0s  known in all %0d cycles", label, signal_name(signal), cycles);
+      end else begin
+        $display("FAIL  %0s  %0s  X or Z in %0d of %0d cycles, first at cycle %0d",
+                 label, signal_name(signal), x_count[signal], cycles, x_first[signal]);
         failures = failures + 1;
+      end
     end
     scan_x = 0;
-    for (signal = 8; signal < SIGNALS; signal = signal + 1)
-      scan_x = scan_x + (x_count[signal] != 0);
+    for (signal = 0; signal < SCAN; signal = signal + 1) begin
+      if (scan_count[signal] != 0) begin
+        $display("INFO  %0s  scan_out[%0d]  X or Z in %0d of %0d cycles, first at cycle %0d (scan data, not judged)",
+                 label, signal, scan_count[signal], cycles, scan_first[signal]);
+        scan_x = scan_x + 1;
+      end
+    end
     if (scan_x == 0)
-      $display("PASS  %0s  scan_out  known in all %0d cycles", label, cycles);
+      $display("INFO  %0s  scan_out  known in all %0d cycles (scan data, not judged)", label, cycles);
+    else
+      $display("INFO  %0s  scan_out  %0d of %0d bits X or Z (scan data, not judged)", label, scan_x, SCAN);
 
     // The ports must open and the transfers must go, or the run proves little
     if (cfg_cycle < 0 || cfg_cycle >= cycles) begin
