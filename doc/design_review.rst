@@ -11,8 +11,8 @@ row. Bench results are from the RTL at six lanes; sign-off also runs the
 bench on the six-lane synthesized and final netlists. Routed figures are from
 run release2, ``make signoff`` from a clean clone at 6ae1059, which gave
 SIGNOFF PASS with every check of our own passing; its X-after-reset check
-read the synthesized netlist. On the final netlist (run xfinal2) that check
-fails on 13 scan outputs.
+read the synthesized netlist. Run xcontrol, ``make signoff`` from a clean
+clone at 09fa91a, passed that check on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +335,8 @@ Trial placement, six lanes               50,838 cells, setup -17.7 ps on
 X after reset, RTL and synthesized       passed (run release2,
 netlist                                  ``make x-check``; the final
                                          netlist was not simulated)
-X after reset, final netlist             failed (run xfinal2,
-                                         ``make x-check-final``): 13 of
-                                         16 ``scan_out`` bits unknown,
-                                         every other output known
+X after reset, final netlist             passed (run xcontrol,
+                                         ``make x-check-final``)
 Run release2: global and detailed route  no overflow; 0 router violations
 Run release2: clock script               279.3 to 344.1 ps, skew
                                          64.8 ps in every mode

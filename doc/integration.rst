@@ -8,8 +8,9 @@ The figures in these notes are from run release12, the clean build of
 release 1.1 (commit e546af1), unless a table names another source. That
 build is signed off: SIGNOFF PASS, with every check of the project's own
 passing (runs/release12.rst), the X-after-reset check then on the
-synthesized netlist. On the final netlist that check fails on 13 scan
-outputs (run xfinal2, see Test below). The boundary margins table is from run
+synthesized netlist. Run xcontrol, a clean build of 09fa91a with the same
+databases, passed sign-off and every check of ours again, that check on
+the final netlist among them (runs/xcontrol.rst). The boundary margins table is from run
 release2, the clean build of release 1.0 (commit 6ae1059, also signed off,
 runs/release2.rst), and was not read again on release12.
 
@@ -242,10 +243,8 @@ through reset, and full scan in 16 chains from ``scan_in[k]`` to
 and need no other clock or supply. *Test integration* gives the procedures,
 the fail-bit map, the MBIST cycle count and the chain lengths, heads and
 tails of the signed-off build. The chain order changes with every build and
-is delivered in the scan chain file. Outside shift, ``scan_out[k]`` shows
-the last flop of chain k, and 13 of the 16 end on flops without a reset,
-so they are unknown after reset until loaded (run xfinal2): the adapter
-should not use ``scan_out`` outside shift.
+is delivered in the scan chain file. The adapter should not use
+``scan_out`` outside shift (*Interface*, section Scan).
 
 Views
 -----

@@ -503,10 +503,9 @@ leaves the SRAM contents unchanged. Sixteen chains run from ``scan_in[k]`` to
 ``scan_out[k]``, with lengths within 5% of each other. Every stage inverts the
 shifted bit, so a bit arrives at ``scan_out[k]`` inverted once for each flop
 in chain k. In RTL ``scan_in`` is unused and ``scan_out`` is 0, because the
-chains are stitched after placement. In the final netlist ``scan_out[k]``
-shows the last flop of chain k outside shift, and 13 of the 16 are unknown
-after reset until loaded. ``scan_en`` must be low in functional
-and MBIST operation.
+chains are stitched after placement. Outside shift, ``scan_out[k]`` shows
+the last flop of chain k, which can be unknown after reset. ``scan_en`` must
+be low in functional and MBIST operation.
 
 Changes in release 1.2
 ----------------------

@@ -7,7 +7,8 @@ Release 1.2 (in progress, not signed off)
 Release 1.2 adds request kind 6, CANCEL (*Interface*, section Cancel), as a
 functional ECO on release 1.1's final database, with its own sign-off
 configuration (``signoff/coe_array_cancel.toml``). It has no release commit
-yet. State at runs cancel2 and xfinal2 (runs/cancel-eco.rst):
+yet. State at runs cancel2, xfinal2 and xcontrol (runs/cancel-eco.rst,
+runs/xcontrol.rst):
 
 - Done: the RTL, testbench, reference-model and message-model patches in
   ``eco/``; the ECO's bench on the patched copy (lock, design, bench pass);
@@ -16,7 +17,7 @@ yet. State at runs cancel2 and xfinal2 (runs/cancel-eco.rst):
   every other instance locked (setup +8.8 ps after repair of the new cells);
   detailed route of the 3,504 changed nets to 0 violations.
 - Not done: after the route, the unrouted-net check found new nets of the
-  splice without wires (run xfinal2: 1,000 named, runs/cancel-eco.rst), so
+  splice without wires (runs xfinal2 and xcontrol: 1,000 named), so
   the hold and slew ECO stage, the frozen table, the
   sign-off of ``coe_array_cancel``, our own checks on the ECO database and the
   release run have not been run.
@@ -65,6 +66,12 @@ passed; ``make handoff-check-fault`` saw the check fail on both bad inputs.
 ``signoff run --release`` on the same build gave ``SIGNOFF PASS`` (29
 passed, record included).
 
+Run xcontrol, the same command from a fresh clone of 09fa91a
+(runs/xcontrol.rst), rebuilt byte-identical global-route and routed
+databases and gave ``SIGNOFF PASS`` on ``coe_array`` again, 28 passed with
+``lock`` judged, and every check of ours passed on the final database,
+among them the X-after-reset check on the final netlist.
+
 =============================  ===========================================
 Figure                         Run release12
 =============================  ===========================================
@@ -101,12 +108,6 @@ Known limits
   band is one track over; detailed routing ended with 0 violations.
 - The fanout split uses the buffers that ``repair_design`` picks, BUFx2 on
   32 loads at worst, and two of them lie on the worst setup path.
-- The X-after-reset check on the final netlist fails (run xfinal2,
-  runs/xfinal.rst): 13 of the 16 scan outputs are unknown after reset in
-  the functional and MBIST runs, because their chains end on flops without
-  a reset. Every other control output is known. Runs release2 and release12
-  had checked the RTL and the synthesized netlist only, where ``scan_out`` is
-  tied to 0.
 - The limits of release 1.0 below that do not concern the clock still
   apply.
 

@@ -69,6 +69,8 @@ ci-clean-clone-9        7b106b6     placement    not read  not read   not read  
 xfinal                  24df939*    GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 xfinal2                 dc7c4c9     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 ci-clean-clone-10       6d7c045     placement    not read  not read   not read  not run   n/a    not read
+ci-clean-clone-11       09fa91a     placement    not read  not read   not read  not run   n/a    not read
+xcontrol                09fa91a     GDS          +38.6     0.0        +2.1      1 x 1     0      17,790
 ======================  ==========  ===========  ========  =========  ========  ========  =====  ==========
 
 The ci-clean-clone row is ``.ci/run`` in a fresh clone (50 minutes, all
@@ -191,7 +193,7 @@ slower than release12's: detailed route took 126 min against about 50.
 the new cells, hold at FF on placement estimates, on a release 1.1 path);
 ``cancel2-route`` is its detailed route of the changed nets: 0 violations
 (the router's count), then stopped at the check for unrouted nets without
-saving; see :doc:`cancel-eco`, :doc:`xfinal`.
+saving; see :doc:`cancel-eco`, :doc:`xfinal`, :doc:`xcontrol`.
 
 ``ci-clean-clone-9`` is ``.ci/run`` in a fresh clone of 7b106b6 (the
 X-after-reset check naming its netlist) with an empty HOME: every step
@@ -208,10 +210,19 @@ check. xfinal2's release 1.2 part stopped at the ECO route's unrouted-net
 check (1,000 new nets of the splice named), and ``make signoff`` ended with
 exit 2 after 9,512 s. ``ci-clean-clone-10`` is ``.ci/run`` in a fresh clone
 of 6d7c045 with an empty HOME: every step passed in 13.6 minutes.
+``ci-clean-clone-11`` is ``.ci/run`` in a fresh clone of 09fa91a with an
+empty HOME: every step passed in 12.9 minutes. ``xcontrol`` is ``make
+signoff`` from a fresh clone of 09fa91a with the locked limits beside it
+(see :doc:`xcontrol`), the first with the X-after-reset check judging the
+eight control outputs and reporting ``scan_out`` as data. It rebuilt
+release12's databases, gave ``SIGNOFF PASS``, 28 passed with ``lock``
+judged, and every check of ours passed on the final database, so ``make
+signoff-eco`` exited 0. Its release 1.2 part stopped as xfinal2's did, and
+``make signoff`` ended with exit 2 after 2 h 9 min 42 s.
 
 Records: :doc:`trial-placement`, :doc:`x-after-reset`, :doc:`cts-tree`,
 :doc:`global-route`, :doc:`detail-route`, :doc:`finish-signoff`,
 :doc:`rtl-freeze`, :doc:`route-base`, :doc:`slew-closure`,
 :doc:`scan-order`, :doc:`release`, :doc:`release2`,
 :doc:`clock-distribution`, :doc:`release11`, :doc:`release12`,
-:doc:`cancel-eco`, :doc:`xfinal`.
+:doc:`cancel-eco`, :doc:`xfinal`, :doc:`xcontrol`.

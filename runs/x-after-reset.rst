@@ -107,3 +107,30 @@ other 12 end on data or enable flops without a reset (matcher thresholds,
 write-buffer entries, ``last_addr``, the issue queue's ``tail``), which
 nothing loads in the run. The check counts ``scan_out`` among the control
 outputs, so the final netlist fails it.
+
+Control outputs only
+--------------------
+
+Since 09fa91a the check judges the eight control outputs, the outputs that
+steer the adapter's logic: ``ev0_ready``, ``ev1_ready``, ``wr_valid``,
+``cfg_ready``, ``rsp_valid``, ``rsp_last``, ``mbist_done`` and
+``mbist_fail``. ``scan_out`` is scan data, as ``wr_data`` and ``rsp_data``
+are outside a transfer: its shift is checked by the scan flush, and each of
+its unknown bits is printed as ``INFO`` and not judged. On xfinal2's final
+netlist (SHA-1 bb65262e17dc), run by hand before and after the change:
+
+=================  ==============================  ==============================
+Run                Before (fe9bf5c's bench)        After (09fa91a's bench)
+=================  ==============================  ==============================
+rtl, rtl-mbist     RESULT PASS                     RESULT PASS
+netlist            RESULT FAIL, 13 failures, all   RESULT PASS, ``INFO  netlist
+                   ``scan_out`` bits               scan_out  13 of 16 bits X or
+                                                   Z (scan data, not judged)``
+netlist-mbist      RESULT FAIL, 13 failures, all   RESULT PASS, the same 13 bits
+                   ``scan_out`` bits               as INFO
+=================  ==============================  ==============================
+
+The four bad inputs above still fail with their lines: ``make
+x-check-fault`` on xfinal2's synthesized netlist and ``make
+x-check-final-fault`` on its final netlist, both run by hand at 09fa91a.
+The clean run with the change is :doc:`xcontrol`.

@@ -96,6 +96,9 @@ release 1.2 part (``make signoff-cancel``, below).
 ``make signoff-eco`` therefore exits 1, on the X-after-reset check alone.
 Release 1.1's sign-off by the command stands; our own check on its final
 netlist is a miss, open.
+Since 09fa91a the check judges the eight control outputs and reports
+``scan_out`` as data; run xcontrol passed it on the same final netlist
+(:doc:`xcontrol`).
 
 The release 1.2 part
 --------------------

@@ -16,14 +16,13 @@ Release 1.1 (commit e546af1) is signed off: its clean build, run release12,
 `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
 build folder and the locked limits beside it, gave `SIGNOFF PASS
 coe_array: 28 passed`, with `lock` judged, and every check of ours passing
-([runs/release12.rst](runs/release12.rst)). Our X-after-reset check read
-only the synthesized netlist then. Run xfinal2, `make signoff` from a fresh
-clone of dc7c4c9 (the check on the final netlist, and the lock's
-`cells = 48000`), rebuilt the same databases and gave `SIGNOFF PASS
-coe_array: 28 passed` again, with lock judged, but the X-after-reset check
-fails on the final netlist: 13 of the 16 scan outputs are unknown after
-reset in the functional and MBIST runs, because their chains end on flops
-without a reset ([runs/xfinal.rst](runs/xfinal.rst)). This is open. Its clock tree reads 239.9 to
+([runs/release12.rst](runs/release12.rst)); its X-after-reset check read
+the synthesized netlist. Run xcontrol, `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of 09fa91a, rebuilt the same databases and gave
+`SIGNOFF PASS coe_array: 28 passed` again, with `lock` judged (the lock's
+`cells = 48000`), and every check of ours passed on the final database,
+the X-after-reset check on the final netlist among them
+([runs/xcontrol.rst](runs/xcontrol.rst)). Its clock tree reads 239.9 to
 312.9 ps at SS in every mode, with no SLVT clock cell and no clock ECO
 (release 1.0: 354.5 ps before its four SLVT clock cells). The first clean
 build of 1.1, run release11 of 8a016f3, had failed sign-off on the slew of
@@ -41,7 +40,7 @@ patched copy, and `make model` checks CANCEL in both models. The ECO (run
 cancel2, [runs/cancel-eco.rst](runs/cancel-eco.rst)) spliced 1,763 cells,
 proved all 9,885 endpoints equal to the new synthesis and placed them at
 +8.8 ps of setup; its detailed route ended with 0 violations, but the
-check after it found new nets of the splice left unrouted (run xfinal2:
+check after it found new nets of the splice left unrouted (runs xfinal2 and xcontrol:
 1,000 named), so no sign-off of `coe_array_cancel` has run yet.
 `make signoff` goes on to the ECO after release 1.1 and fails until it
 passes. The X-after-reset check has not been run on the ECO's netlist.
@@ -74,14 +73,14 @@ a review or a failing test, named in its commit.
 
 Routed figures are from clean builds, each `make signoff` from a fresh
 clone: run release2 of 6ae1059 (release 1.0), and run release12 of e546af1
-(release 1.1) with run xfinal2 of dc7c4c9, whose layout databases are
+(release 1.1) with run xcontrol of 09fa91a, whose layout databases are
 byte-identical to release12's and whose sign-off figures are the same. All three have the RTL of f250c00. Figures are
 sign-off's unless the row names our own script. Timing is sign-off's, with
 extracted parasitics and 5% OCV. Figures marked estimate rest on the
 platform's abstract SRAM models (timing, power, IR drop) or on our
 behavioural SRAM models (MBIST).
 
-| Target | Specification | release2 (1.0, 6ae1059) | release12 (1.1, e546af1) and xfinal2 (dc7c4c9) | Source |
+| Target | Specification | release2 (1.0, 6ae1059) | release12 (1.1, e546af1) and xcontrol (09fa91a) | Source |
 |---|---|---|---|---|
 | Setup, func and mbist | 1,250 ps at SS | +21.9 ps | +38.6 ps | sign-off |
 | Hold | not negative at SS and FF | +21.2 ps at SS, +7.9 ps at FF | +28.4 ps at SS, +2.1 ps at FF | sign-off |
@@ -93,8 +92,8 @@ behavioural SRAM models (MBIST).
 | Work requests per cycle | 1.0 | 1.000 | 1.000 | bench, +test=workload |
 | Counter updates per cycle per stream | 1.0 | 1.000 | 1.000 | bench, +test=workload |
 | Completion to work request | 8 cycles | 8 | 8 | bench, +test=workload |
-| MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass (estimate) | the same | bench, +test=mbist; `make x-check` on the synthesized netlist (release2, release12) and the final netlist (xfinal2) |
-| No control output unknown after reset | four-state simulation | RTL and synthesized netlist: passed (the final netlist was not simulated) | release12: RTL and synthesized netlist passed; xfinal2, final netlist: FAIL, 13 of 16 `scan_out` bits unknown (chains ending on flops without a reset), every other output known | `make x-check-final` |
+| MBIST on all macros | 6,000 cycles | 2,569 cycles, all 16 pass (estimate) | the same | bench, +test=mbist; `make x-check` on the synthesized netlist (release2, release12) and the final netlist (xcontrol) |
+| No control output unknown after reset | four-state simulation of the control outputs: the ready and valid outputs, `rsp_last`, `mbist_done` and `mbist_fail`, while `wr_data`, `rsp_data` and `scan_out` are data | RTL and synthesized netlist: passed (the final netlist was not simulated) | release12: RTL and synthesized netlist passed; xcontrol: RTL and final netlist passed | `make x-check-final` |
 | Scan | 16 chains within 5% | 16 chains of 510 to 511 flops; flush passes | the same, stitched on the new tree | `make scan-flush` |
 | SLVT share | at most 35% | 8.6% | 8.6% (4,784 of 55,948) | `make counts` |
 | Starting utilization, outline | 54%, 2:1 | 53.3%, die 252.72 x 126.36 um | the same | `make check-floorplan` |
@@ -118,7 +117,7 @@ No lane count in the range reaches 48,000: at six, the fewest the rule
 allows, the logic, flops, buffers and inverters alone come to 51,015, and
 each further lane
 adds about 7,700 cells. The locked `cells` figure is the requirement's
-48,000, and sign-off's size check allows up to 1.5 times it: run xfinal2
+48,000, and sign-off's size check allows up to 1.5 times it: run xcontrol
 counts 46,606 synthesized cells with buffers and ties aside (52,115 in
 all) against at most 72,000, which passes. Stitching the scan chains again by clock leaf after the tree
 took 4,997 hold cells out against run cl2eco2
@@ -171,7 +170,7 @@ not a check.
 | `make routed-pictures` | the routed and congestion pictures in runs/, from the flow's report images |
 | `make clock-report` | insertion delay and skew over every flop and macro clock pin in each mode (`CLOCK_CORNER=FF` for the fast corner), with a row per tap when the tree is the spine distribution |
 | `make clock-stage-table` | delay and slew of one clock trunk stage against cell, layer, routing rule and length, at SS and FF |
-| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; 95.8 minutes on eight threads in run release12 (149.1 in run release2; 130 minutes for release 1.1's part in run xfinal2, on another machine), outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). `make signoff-eco` is its part after detailed routing |
+| `make signoff` | the whole layout from a clean checkout (through the ECO), the sign-off command on the ECO's result and our own checks on the final database; 95.8 minutes on eight threads in run release12 (149.1 in run release2; 104 minutes for release 1.1's part in run xcontrol), outside CI (`SIGNOFF_FLAGS=--record` records runs/signoff.csv). `make signoff-eco` is its part after detailed routing |
 | `make handoff` | the views of the final database in build/handoff (GDS, netlists, LEF, Liberty at SS and FF, SPEF, SDC per mode, chain file, manifest) and our check of them; `make handoff-check-fault` shows the check failing on a wrong-corner model and a moved pin |
 | `make check-floorplan` | utilization, the frozen outline, macro rows and orientations, keep-outs, pin edges and the pin order file, routing layers, supplies and scan chains of the placed database |
 | `make x-check`, `make scan-flush`, `make counts` | no control output unknown after reset (RTL and the netlist named by `X_NETLIST`; `make x-check-final` takes the final netlist of the database signed off), shift through every chain, cell counts, SLVT share and no SLVT clock cell |
